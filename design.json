@@ -4,6 +4,7 @@
     "rtl/cor_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/core_reset.sv",
     "rtl/sram_256x64.sv",
     "rtl/cor_lag.sv",
     "rtl/cor_tile.sv",

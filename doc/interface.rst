@@ -26,31 +26,31 @@ READOUT   515    chain cycles per dump, 16 * LAGS + 3
 Ports
 -----
 
-=================  ===  =====  ========  ===========================================
-port               dir  width  clock     function
-=================  ===  =====  ========  ===========================================
-``clk``            in   1      --        core clock, 1.0625 GHz
-``rst_n``          in   1      async     core reset, active low
-``axi_clk``        in   1      --        AXI clock, ``clk`` / 2, rising edges aligned
-``axi_rst_n``      in   1      async     AXI reset, active low
-``x_valid``        in   4      core_clk  X stream valid, one bit a stream
-``x_re``           in   32     core_clk  X real parts, stream i in bits [8i+7:8i]
-``x_im``           in   32     core_clk  X imaginary parts
-``y_valid``        in   4      core_clk  Y stream valid
-``y_re``           in   32     core_clk  Y real parts
-``y_im``           in   32     core_clk  Y imaginary parts
-``integ_strobe``   in   1      core_clk  integration strobe, rising edge
-``s_axi_aw*``      in   13+1   axi_clk   ``awaddr[12:0]``, ``awvalid``; out ``awready``
-``s_axi_w*``       in   32+4+1 axi_clk   ``wdata``, ``wstrb``, ``wvalid``; out ``wready``
-``s_axi_b*``       out  2+1    axi_clk   ``bresp``, ``bvalid``; in ``bready``
-``s_axi_ar*``      in   13+1   axi_clk   ``araddr[12:0]``, ``arvalid``; out ``arready``
-``s_axi_r*``       out  32+2+1 axi_clk   ``rdata``, ``rresp``, ``rvalid``; in ``rready``
-``irq``            out  1      axi_clk   buffer ready interrupt, active high level
-``scan_en``        in   1      static    scan shift enable, low in functional mode
-``test_mode``      in   1      static    bypasses the reset synchronizers, low in functional mode
-``scan_in``        in   8      shift     scan chain inputs
-``scan_out``       out  8      shift     scan chain outputs
-=================  ===  =====  ========  ===========================================
+=================  ===  ======  ========  ===========================================
+port               dir  width   clock     function
+=================  ===  ======  ========  ===========================================
+``clk``            in   1       --        core clock, 1.0625 GHz
+``rst_n``          in   1       async     core reset, active low
+``axi_clk``        in   1       --        AXI clock, ``clk`` / 2, rising edges aligned
+``axi_rst_n``      in   1       async     AXI reset, active low
+``x_valid``        in   4       core_clk  X stream valid, one bit a stream
+``x_re``           in   32      core_clk  X real parts, stream i in bits [8i+7:8i]
+``x_im``           in   32      core_clk  X imaginary parts
+``y_valid``        in   4       core_clk  Y stream valid
+``y_re``           in   32      core_clk  Y real parts
+``y_im``           in   32      core_clk  Y imaginary parts
+``integ_strobe``   in   1       core_clk  integration strobe, rising edge
+``s_axi_aw*``      in   13+1    axi_clk   ``awaddr[12:0]``, ``awvalid``; out ``awready``
+``s_axi_w*``       in   32+4+1  axi_clk   ``wdata``, ``wstrb``, ``wvalid``; out ``wready``
+``s_axi_b*``       out  2+1     axi_clk   ``bresp``, ``bvalid``; in ``bready``
+``s_axi_ar*``      in   13+1    axi_clk   ``araddr[12:0]``, ``arvalid``; out ``arready``
+``s_axi_r*``       out  32+2+1  axi_clk   ``rdata``, ``rresp``, ``rvalid``; in ``rready``
+``irq``            out  1       axi_clk   buffer ready interrupt, active high level
+``scan_en``        in   1       static    scan shift enable, low in functional mode
+``test_mode``      in   1       static    bypasses the reset synchronizers, low in functional mode
+``scan_in``        in   8       shift     scan chain inputs
+``scan_out``       out  8       shift     scan chain outputs
+=================  ===  ======  ========  ===========================================
 
 Samples are 8-bit two's complement. Sample inputs have no backpressure.
 ``wstrb`` is ignored and every write is a full 32-bit write.
@@ -59,9 +59,9 @@ Cycles and sample indices
 -------------------------
 
 Core clock edges are counted from the first edge at which the core is out
-of reset, which is edge 0. With ``test_mode`` low, ``rst_n`` is released
-through a two-stage synchronizer, so if ``rst_n`` rises between edges
-a - 1 and a, edge 0 is edge a + 2.
+of reset, which is edge 0. With ``test_mode`` low, ``rst_n`` is sampled by
+a two-stage synchronizer and then by the core's reset register, so if
+``rst_n`` rises between edges a - 1 and a, edge 0 is edge a + 3.
 
 A sample captured by the input registers at edge e has index e. A sample
 is valid when its ``x_valid`` or ``y_valid`` bit was high at capture and
@@ -164,8 +164,10 @@ Integration strobe
 
 ``integ_strobe`` is sampled at every core edge. A rising edge is seen at
 edge e when the sample at e is high and the one before is low (taken as
-low at edge 0). It names the boundary b = max(e, HOLD) + STROBE, so a
-strobe seen inside the reset hold is applied at the end of the hold.
+low at edge 0). It names the boundary b = e + STROBE, inside the reset
+hold too, so that every chip that sees the same strobe edge names the same
+sample, whenever its own reset ended. Since b >= STROBE > HOLD, the named
+boundary always lies after the hold.
 
 * If b is already a boundary, the boundaries stay where they are.
 * If it is not, the boundaries move: b becomes a boundary and the
@@ -179,7 +181,10 @@ strobe abandons the running integration and starts a new one at b.
 
 A rising edge seen while an earlier strobe's boundary is still pending is
 ignored. A moved boundary that falls inside the chain readout of the
-previous window leaves that readout whole.
+previous window leaves that readout whole. In particular a strobe soon
+after a kept integration's end (its boundary inside the readout of that
+integration's last window) leaves the kept result whole: it flips as
+usual, and only the integration that started at the end is abandoned.
 
 Registers
 ---------
@@ -250,26 +255,59 @@ are dropped and counted in OVERRUN.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through its own
-synchronizer. ``test_mode`` bypasses both synchronizers.
+Each reset pin is asynchronous and is sampled, as data, by two-stage
+synchronizers of the clocks that it resets, so that the logic enters and
+leaves reset only on its own clock's edges. ``test_mode`` bypasses the
+synchronizers. Each pin must stay low for at least 16 core cycles
+(8 ``axi_clk`` cycles); a shorter pulse may be ignored.
 
 ``rst_n`` alone resets the core: the sample pipeline, the dump timer,
 the integration state, the accumulator, the counts, READY, OVERRUN,
 ABANDONED, BUSY, SEQ and the buffer selection. CTRL, DUMPS and THRESH are
 kept. The tiles have no reset and keep their sums; the hold and the
 discarded first window flush them. While the core is in reset and for
-HOLD cycles after, the sample inputs and the strobe are ignored (a strobe
-edge inside the hold is applied as stated above).
+HOLD cycles after, the sample inputs are ignored. The strobe is ignored
+while the core is in reset and seen from edge 0 on, inside the hold too
+(it names e + STROBE, as stated above).
 
-``axi_rst_n`` alone resets the AXI slave, CTRL, DUMPS and THRESH. The
-core keeps running, and since ENABLE is now low, a running integration is
-abandoned at the next boundary. ``rvalid``, ``bvalid`` and ``irq`` are
-low within two ``axi_clk`` cycles after ``axi_rst_n`` falls.
+``axi_rst_n`` alone resets the AXI slave, CTRL, DUMPS and THRESH, from
+the third ``axi_clk`` edge after it falls. The core keeps running, and
+since ENABLE is now low, a running integration is abandoned at the next
+boundary. ``rvalid``, ``bvalid``, ``irq``, ``arready``, ``awready`` and
+``wready`` are low from that third edge until the reset ends. As AXI
+resets master and slave together, a transfer still open at that edge is
+lost.
 
-While either domain is in reset, ``arready``, ``awready`` and ``wready``
-stay low from the first ``axi_clk`` edge after the reset asserts, so no
-transfer is accepted. A transfer accepted before the core
-reset asserts completes, and the data of such a read is undefined.
+The core enters reset in order, so that no transfer is accepted while the
+core behind it is in reset and none is left without its response:
+
+1. From the third ``axi_clk`` edge after ``rst_n`` falls, ``arready``,
+   ``awready`` and ``wready`` are low, so no new transfer is accepted.
+2. A transfer accepted before that edge completes normally, with its
+   response at the usual time; a read returns the register or word as it
+   stood before the core reset.
+3. Once no accepted transfer still needs the core (a read's data is
+   taken, a write has acted), the core enters reset, at the latest six
+   ``axi_clk`` cycles after ``rst_n`` falls. STATUS and SEQ then read 0,
+   and the finished buffer holds no result (see above).
+4. When ``rst_n`` rises the core leaves reset as stated under cycles and
+   sample indices, and the readies rise again at the first ``axi_clk``
+   edge after the core's edge 0.
+
+Crossings between the clocks
+----------------------------
+
+``axi_clk`` is ``clk`` / 2 with rising edges aligned, and the core's edge 0
+may fall on either phase of ``axi_clk``. Every signal that crosses between
+the two clocks is therefore a level or a request that the receiver takes
+once, so that no event depends on the phase:
+
+* Core to AXI: READY, OVERRUN, ABANDONED, BUSY, SEQ, the counts and the
+  buffer word are registers that hold their value for many cycles; ``irq``
+  follows READY, a level from the flip to the release.
+* AXI to core: CTRL, DUMPS and THRESH are levels. RELEASE, the STATUS
+  clears and a BUFFER read are requests one ``axi_clk`` cycle long, which
+  the core sees on two of its edges and acts on once, at the first.
 
 Requests that meet
 ------------------
@@ -283,7 +321,7 @@ RELEASE written at the boundary that decides     the order is free: the integrat
 an integration's fate                            or dropped
 strobe during a chain readout                    the readout stays whole; the shortened
                                                  window is discarded
-strobe inside the reset hold                     applied at the end of the hold
+strobe inside the reset hold                     names e + STROBE like any other
 register write at a boundary                     the order is free: the boundary uses the old
                                                  or the new value
 AXI read and write valid in the same idle cycle  the read is accepted first

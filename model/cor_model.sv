@@ -350,7 +350,7 @@ package cor_model_pkg;
       strobe_before = (strobe === 1'b1);
       if (rising && !strobe_pending) begin
         strobe_pending = 1;
-        strobe_boundary = (at > HOLD ? at : HOLD) + STROBE;
+        strobe_boundary = at + STROBE;
       end
     endfunction
 

@@ -3,11 +3,15 @@
 // slave is idle, and a write is let in one cycle after both of its valids are
 // seen with no read waiting, so a read always goes first. Every port is
 // driven and sampled by registers on axi_clk, and the core state it shows
-// comes over ordinary timed paths from core registers.
+// comes over ordinary timed paths from core registers. When rst_n falls
+// (core_rst_n, synchronized to axi_clk) the slave takes no new transfer,
+// and once no accepted access still needs the core it raises core_quiet,
+// which lets the core enter reset.
 module axi_slave (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          core_rst_n,
+  output logic          core_quiet,
 
   input  logic [12:0]   s_axi_awaddr,
   input  logic          s_axi_awvalid,
@@ -123,6 +127,7 @@ module axi_slave (
       s_axi_rvalid <= 1'b0;
       s_axi_bvalid <= 1'b0;
       buf_rd_req <= 1'b0;
+      core_quiet <= ~core_rst_n;
     end else begin
       state <= state_next;
       s_axi_arready <= (state_next == IDLE) & core_rst_n;
@@ -130,6 +135,7 @@ module axi_slave (
       s_axi_rvalid <= state_next == RDATA;
       s_axi_bvalid <= state_next == BRESP;
       buf_rd_req <= read_taken & s_axi_araddr[12];
+      core_quiet <= ~core_rst_n & (state_next != READ) & (state_next != FETCH) & (state_next != WRITE);
     end
   end
 

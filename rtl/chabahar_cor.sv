@@ -44,12 +44,14 @@ module chabahar_cor (
   logic core_rst;
   logic axi_sync_rst_n;
   logic core_axi_rst_n;
+  logic core_quiet;
 
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  core_reset u_core_reset (
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .slave_quiet (core_quiet),
+    .rst_n_out   (core_rst_n)
   );
 
   reset_sync u_axi_reset (
@@ -59,10 +61,8 @@ module chabahar_cor (
     .rst_n_out (axi_sync_rst_n)
   );
 
-  // The AXI slave refuses transfers while the core is in reset. It takes
-  // the core reset through a synchronizer of its own clock, because the
-  // core's synchronizer output falls at any moment and would reach the
-  // slave's ready flops untimed.
+  // The AXI slave stops taking transfers when rst_n falls, through a
+  // synchronizer of its own clock, and tells the core reset when it is quiet.
   reset_sync u_core_reset_axi (
     .clk       (axi_clk),
     .rst_n_in  (rst_n),
@@ -123,6 +123,7 @@ module chabahar_cor (
     .clk           (axi_clk),
     .rst_n         (axi_sync_rst_n),
     .core_rst_n    (core_axi_rst_n),
+    .core_quiet    (core_quiet),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

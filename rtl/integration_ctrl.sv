@@ -36,9 +36,9 @@ module integration_ctrl (
   localparam logic [1:0] MODE_FIRST = 2'd1;
   localparam logic [1:0] MODE_ADD = 2'd2;
 
-  // Strobe edge and its countdown. The wait is loaded with one more while the
-  // hold lasts because the countdown only runs once samples are enabled, which
-  // moves every strobe seen in the hold to the boundary HOLD + STROBE.
+  // Strobe edge and its countdown. The countdown runs from the edge on, in
+  // the reset hold too, so a strobe always names the boundary STROBE samples
+  // after its edge, as it does on every other chip that sees it.
   logic       strobe_now;
   logic       strobe_last;
   logic       strobe_rise;
@@ -67,8 +67,8 @@ module integration_ctrl (
 
   always_ff @(posedge clk) begin
     if (strobe_rise && !pending) begin
-      wait_count <= sample_enable ? 5'(cor_pkg::STROBE - 2) : 5'(cor_pkg::STROBE - 1);
-    end else if (sample_enable) begin
+      wait_count <= 5'(cor_pkg::STROBE - 2);
+    end else begin
       wait_count <= wait_count - 5'd1;
     end
   end

@@ -1,4 +1,5 @@
-// Reset synchronizer: asserted at once, released on the second clock edge
+// Reset synchronizer: the reset pin is sampled as data by two flops, so the
+// output falls and rises only on clock edges, two edges after the pin.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -9,14 +10,9 @@ module reset_sync (
   logic stage_1;
   logic stage_2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
-    end else begin
-      stage_1 <= 1'b1;
-      stage_2 <= stage_1;
-    end
+  always_ff @(posedge clk) begin
+    stage_1 <= rst_n_in;
+    stage_2 <= stage_1;
   end
 
   // Scan drives the reset straight from the pin. The select is made of kit

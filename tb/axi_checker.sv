@@ -82,16 +82,17 @@ module axi_checker (
   task automatic check_cycle();
     bit ar_hs, aw_hs, w_hs, r_hs, b_hs;
     bit axi_in_reset = (axi_rst_n !== 1'b1);
-    bit axi_settled = axi_in_reset && axi_edges_in_reset >= 2;
+    bit axi_settled = axi_in_reset && axi_edges_in_reset >= 3;
     bit core_in_reset = (rst_n !== 1'b1);
-    bit core_settled = core_in_reset && core_edges_in_reset >= 2;
+    bit core_settled = core_in_reset && core_edges_in_reset >= 8;
 
     if (!started) begin
       if (axi_settled) started = 1;
       else return;
     end
 
-    // responses low in reset, and within two axi_clk cycles of it
+    // responses low in reset, from the third axi_clk edge after it falls; irq
+    // low once the core is in reset, eight edges after rst_n falls at most
     if (axi_settled) begin
       if (rvalid !== 1'b0) fail($sformatf("rvalid %b in AXI reset", rvalid));
       if (bvalid !== 1'b0) fail($sformatf("bvalid %b in AXI reset", bvalid));
@@ -107,8 +108,8 @@ module axi_checker (
       b_wait = 0;
       reads_open = 0;
       writes_open = 0;
-      // the ready registers fall at the first edge in reset
-      if (axi_edges_in_reset >= 1 && (arready !== 1'b0 || awready !== 1'b0 || wready !== 1'b0))
+      // the ready registers fall at the third edge in reset
+      if (axi_edges_in_reset >= 3 && (arready !== 1'b0 || awready !== 1'b0 || wready !== 1'b0))
         fail($sformatf("ready high in AXI reset: ar %b aw %b w %b", arready, awready, wready));
       return;
     end
@@ -124,12 +125,12 @@ module axi_checker (
     r_hs = rvalid === 1'b1 && rready === 1'b1;
     b_hs = bvalid === 1'b1 && bready === 1'b1;
 
-    // No transfer is accepted from the first axi_clk edge in core reset
-    // until the core's edge 0; core_edges_out is 2 one edge before edge 0.
-    if (((core_in_reset && core_edges_in_reset >= 1) || (!core_in_reset && core_edges_out < 2)) &&
+    // No transfer is accepted from the third axi_clk edge after rst_n falls
+    // until the core's edge 0; core_edges_out is 3 one edge before edge 0.
+    if (((core_in_reset && core_edges_in_reset >= 3) || (!core_in_reset && core_edges_out < 3)) &&
         (ar_hs || aw_hs || w_hs))
       fail($sformatf("transfer accepted in core reset: ar %b aw %b w %b", ar_hs, aw_hs, w_hs));
-    if (core_in_reset && core_edges_in_reset >= 1 && (arready === 1'b1 || awready === 1'b1 || wready === 1'b1))
+    if (core_in_reset && core_edges_in_reset >= 3 && (arready === 1'b1 || awready === 1'b1 || wready === 1'b1))
       fail("ready high in core reset");
 
     // valid held until ready, with a stable payload

@@ -379,10 +379,13 @@ module chabahar_cor_tb;
     model.core_reset();
   endtask
 
-  task automatic core_reset_release();
-    late();
+  // With other_phase the pin rises early in an axi_clk cycle, which puts the
+  // core's edge 0, and every boundary after it, on the other phase of axi_clk.
+  task automatic core_reset_release(bit other_phase = 0);
+    if (other_phase) early();
+    else late();
     rst_n = 1;
-    core_base = pcount + 2;
+    core_base = pcount + 3;
     core_live = 1;
   endtask
 
@@ -768,12 +771,12 @@ module chabahar_cor_tb;
   endtask
 
   // DR-2: a core reset alone, 600 cycles into a dump
-  task automatic core_reset_in_dump(input int low_cycles);
+  task automatic core_reset_in_dump(input int low_cycles, input bit other_phase = 0);
     int b = model.next_boundary();
     wait_index(b + 600);
     core_reset_assert();
     wait_cycles(low_cycles);
-    core_reset_release();
+    core_reset_release(other_phase);
   endtask
 
   task automatic check_after_core_reset();
@@ -794,20 +797,27 @@ module chabahar_cor_tb;
     reg_write(A_CTRL, ENABLE | IRQ_EN);
 
     // plain
-    core_reset_in_dump(10);
+    core_reset_in_dump(20);
     check_after_core_reset();
     deliver(1, 1024, rec);
     if (rec != null && rec.start != DUMP) fail($sformatf("first result starts at %0d", rec.start));
 
-    // strobe in the first cycle after the reset
-    core_reset_in_dump(10);
+    // strobe in the first cycle after the reset: the hold doesn't delay it
+    core_reset_in_dump(20);
     strobe_at(0);
     deliver(1, 256, rec);
-    if (rec != null && rec.start != HOLD + STROBE) fail($sformatf("first result starts at %0d", rec.start));
+    if (rec != null && rec.start != STROBE) fail($sformatf("first result starts at %0d", rec.start));
+
+    // strobe inside the hold, with edge 0 on the other axi_clk phase: the
+    // boundary is STROBE after the edge, as on a chip that saw it running
+    core_reset_in_dump(20, 1);
+    strobe_at(7);
+    deliver(1, 256, rec);
+    if (rec != null && rec.start != 7 + STROBE) fail($sformatf("first result starts at %0d", rec.start));
 
     // enable written 3,000 cycles after the reset
     reg_write(A_CTRL, IRQ_EN);
-    core_reset_in_dump(10);
+    core_reset_in_dump(20);
     check_after_core_reset();
     wait_index(3000);
     reg_write(A_CTRL, ENABLE | IRQ_EN);
@@ -945,6 +955,17 @@ module chabahar_cor_tb;
     deliver(1, 256, rec);
     if (rec != null && rec.stop != stop) fail($sformatf("result ends at %0d, not %0d", rec.stop, stop));
     if (model.count_fate(ABANDONED) != 3) fail("the strobe after the readout should abandon one integration");
+
+    // A strobe 100 cycles after a kept integration's end names a boundary
+    // inside that end's readout: the kept result arrives whole, and only the
+    // integration that started at the end is abandoned.
+    stop = model.running_start() + model.running_dumps() * DUMP;
+    wait_index(stop - 200);
+    if (model.ready) fail("the result before should have been released");
+    strobe_at(stop + 100);
+    deliver(1, 1024, rec);
+    if (rec == null || rec.stop != stop) fail($sformatf("the result that ends at %0d was not delivered", stop));
+    if (model.count_fate(ABANDONED) != 4) fail("the strobe after the end should abandon one integration");
   endtask
 
   // DR-5: whole reads at the stated rate against N = 1 and N = 2
@@ -992,16 +1013,53 @@ module chabahar_cor_tb;
         repeat (300) @(posedge axi_clk);
         early();
         core_reset_assert();
-        wait_cycles(12);
+        wait_cycles(20);
         core_reset_release();
       end
     join
+
+    // Reads of SEQ back to back while rst_n falls, on each axi_clk phase:
+    // the slave stops taking them, and each one that it took reads SEQ as
+    // it was before the reset, since the core waits for the slave to be
+    // quiet before it enters reset. None may be lost.
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [31:0] seq_before;
+      logic [31:0] data[$];
+      logic [1:0] resp[$];
+      int edge_at[$];
+      int flags[$];
+      int released;
+      addr.delete();
+      for (int w = 0; w < 16; w++) addr.push_back(A_SEQ);
+      wait_irq(40000, at);
+      reg_read(A_SEQ, seq_before);
+      if (seq_before == 0) fail("SEQ should count a flip before this reset");
+      fork
+        master.read_burst(addr, data, resp, edge_at, flags, cycles);
+        begin
+          repeat (9) @(posedge axi_clk);
+          if (phase == 0) early();
+          else late();
+          core_reset_assert();
+          wait_cycles(20);
+          core_reset_release(phase);
+          released = core_base - 3;
+        end
+      join
+      foreach (addr[i]) begin
+        if (flags[i] & READ_LOST) fail($sformatf("read %0d of SEQ lost in a core reset", i));
+        else if (edge_at[i] < released && data[i] !== seq_before)
+          fail($sformatf("read %0d of SEQ, taken at edge %0d before the release at %0d, read %h, not %h",
+                         i, edge_at[i], released, data[i], seq_before));
+      end
+      reg_check(A_SEQ);
+    end
 
     // a read in the first cycle after a core reset
     wait_cycles(200);
     early();
     core_reset_assert();
-    wait_cycles(12);
+    wait_cycles(20);
     core_reset_release();
     reg_check(A_STATUS);
     reg_check(A_SEQ);
@@ -1011,7 +1069,7 @@ module chabahar_cor_tb;
     wait_cycles(200);
     early();
     core_reset_assert();
-    wait_cycles(12);
+    wait_cycles(20);
     core_reset_release();
     reg_write(A_THRESH + 4 * 5, 32'h33, 1);
     reg_check(A_THRESH + 4 * 5);
