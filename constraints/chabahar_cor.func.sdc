@@ -68,9 +68,13 @@ set_output_delay {*}$axi_outside -max 940 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets
-# rst_n and axi_rst_n are asynchronous and reach only the clears of their
-# synchronizers here. One core period bounds each wire, so that the
-# synchronizers sit near the pins; hold has no meaning for an asynchronous
-# edge.
+# rst_n and axi_rst_n are asynchronous and reach only the first stages of
+# their synchronizers here, as data. One core period bounds each wire, so
+# that the synchronizers sit near the pins; hold has no meaning for an
+# asynchronous edge.
+# Each pin is given its domain's clock only so that the synchronizers' first
+# stages count as timed endpoints; the maximum delay overrides the period.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -65,7 +65,11 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # resets
 # rst_n and axi_rst_n are asynchronous. With test_mode high they reach every
 # register's reset logic straight from the pins as well as the synchronizers'
-# clears: one shift period bounds them, and hold has no meaning for an
+# first stages: one shift period bounds them, and hold has no meaning for an
 # asynchronous edge.
+# Each pin is given its domain's clock only so that the synchronizers' first
+# stages count as timed endpoints; the maximum delay overrides the period.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

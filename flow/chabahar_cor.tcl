@@ -35,9 +35,16 @@ set SRAM_HALO 2.16
 # about 74 hold buffers a macro at the pins (50 ps of hold at every corner).
 set SRAM_GAP 15.12
 set TAPCELL_DISTANCE 25
-set MIN_ROUTING_LAYER M1
+# Signal wires run from M2 up; M1 serves only the cells' own pins, reached
+# by M1-M2 vias. An M1 wire that the router laid along a pin, across the
+# pin's horizontal finger, made the M1 around the cell's V0 wider than the V0
+# (the deck's V0.M1.AUX.3).
+set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set SCAN_ENABLE scan_en
+# The reset synchronizers stay out of the chains: test_mode bypasses them,
+# and no chain may end on a synchronizer's first stage.
+set SCAN_SKIP {u_core_reset.stage_* u_core_reset_axi.stage_* u_axi_reset.stage_*}
 # supply bumps above the block, one rail's bumps this far apart
 set BUMP_PITCH 50.0
 # Supply straps, set by the drop: the tiles draw about 18 mW each (TT, a

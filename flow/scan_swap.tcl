@@ -1,4 +1,5 @@
-# Scan swap: every plain flop becomes the scan flop of the same drive and
+# Scan swap: every plain flop, but those that the level keeps out of the
+# chains (SCAN_SKIP), becomes the scan flop of the same drive and
 # flavour, with D, CLK and QN kept and SE on the scan enable. SI stays open
 # until the chains are stitched after global placement.
 
@@ -9,8 +10,26 @@ if {$scan_enable eq "NULL"} {
     stop "no net $SCAN_ENABLE for the scan flops' SE"
 }
 
+# instances that the level keeps out of the chains (SCAN_SKIP, patterns)
+proc scan_skipped {name} {
+    if {![info exists ::SCAN_SKIP]} {
+        return 0
+    }
+    foreach pattern $::SCAN_SKIP {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set swapped {}
+set skipped 0
 foreach inst [$block getInsts] {
+    if {[scan_skipped [$inst getName]]} {
+        incr skipped
+        continue
+    }
     set master [$inst getMaster]
     if {![regexp {^([^_]+)(_.*)$} [$master getName] -> kind flavour]} continue
     if {![dict exists $SCAN_FLOP_MAP $kind]} continue
@@ -54,6 +73,7 @@ dict for {swap count} $swapped {
 dict for {name count} $plain {
     lappend lines [format "not scanned %6d  %s" $count $name]
 }
+lappend lines "kept out of the chains: $skipped"
 lappend lines "scan flops: $total"
 puts [join $lines \n]
 set report [open $REPORTS_DIR/floorplan.scan.rpt w]

@@ -73,12 +73,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Both resets are asserted asynchronously and released through reset_sync.
+# Both resets are sampled by two-flop synchronizers (reset_sync, core_reset).
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets from outside pins, each released by its own two-flop synchronizer"
+reason = "asynchronous resets from outside pins, each sampled as data by two-flop synchronizers of its clocks, so that both of its edges act on clock edges"
 
 # In shift mode test_mode bypasses the synchronizers, and the resets are held.
 [[crossing]]
