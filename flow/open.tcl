@@ -86,8 +86,8 @@ proc check_supplies {args} {
 }
 
 # Every endpoint timed, every register clocked, no combinational loop.
-# A level's ASYNC_INPUTS have no input delay on purpose: their constraints
-# bound them with set_max_delay instead.
+# A level's ASYNC_INPUTS need no input delay: their constraints bound them
+# with set_max_delay.
 proc check_constrained {} {
     tee -variable ::setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -no_input_delay -no_output_delay}
     if {[info exists ::ASYNC_INPUTS] && [regexp {(Warning: There are \d+ input ports missing set_input_delay\.\n)((?:  \S+\n?)+)} \

@@ -182,9 +182,11 @@ proc supply_layers {} {
     return $layers
 }
 
-proc check_routing_layers {highest} {
-    if {$::MIN_ROUTING_LAYER ne "M1" || $::MAX_ROUTING_LAYER ne $highest} {
-        miss "routing layers $::MIN_ROUTING_LAYER to $::MAX_ROUTING_LAYER in the settings, planned M1 to $highest"
+# The plan's signal layers: the tile's wires on M1 to M5, the top's on M2
+# to M7 (it reaches the cells' M1 pins by vias alone).
+proc check_routing_layers {lowest highest} {
+    if {$::MIN_ROUTING_LAYER ne $lowest || $::MAX_ROUTING_LAYER ne $highest} {
+        miss "routing layers $::MIN_ROUTING_LAYER to $::MAX_ROUTING_LAYER in the settings, planned $lowest to $highest"
     }
 }
 
@@ -236,7 +238,7 @@ proc walk {scan_in scan_out} {
             miss "chain $scan_in breaks after [llength $chain] stops, at an open pin"
             return $chain
         }
-        set found [stops $net 4]
+        set found [stops $net 8]
         if {[llength $found] == 0} {
             miss "chain $scan_in breaks after [llength $chain] stops, at net [$net getName]"
             return $chain
@@ -407,7 +409,7 @@ proc check_cor_tile {} {
     puts "pins [dict size $::pins], pairs [llength $pairs]"
 
     # layers
-    check_routing_layers M5
+    check_routing_layers M1 M5
     dict for {layer count} [supply_layers] {
         if {[level_of $layer] > [level_of M5]} {
             miss "$count supply shapes reach $layer, planned nothing above M5"
@@ -717,7 +719,7 @@ proc check_chabahar_cor {} {
     puts "pins [dict size $::pins]"
 
     # layers: signals up to M7, supply alone above it on M8 and M9
-    check_routing_layers M7
+    check_routing_layers M2 M7
     set supply [supply_layers]
     dict for {layer count} $supply {
         if {[level_of $layer] > [level_of M7] && $layer ni {M8 M9}} {
@@ -732,18 +734,23 @@ proc check_chabahar_cor {} {
 
     # Scan: tile chains c = 0 to 3 up column c and back down, joined above row
     # 3; the top's own chains hold no tile; no chain ends on a synchronizer.
+    # A reset synchronizer's first stage samples an asynchronous input as
+    # data, and its second stage samples the first.
     set synchronizers {}
+    set plain {}
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
         if {![flop $master] || [string match $::SCAN_FLOP_CELLS [$master getName]]} continue
-        set clear [$inst findITerm RESETN]
-        if {$clear eq "NULL" || [lindex [origin [$clear getNet]] 1] ni $::ASYNC_INPUTS} continue
-        # the first stage samples a constant, the second the first
         lassign [origin [[$inst findITerm D] getNet]] kind driver
-        if {$kind eq "pin" && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+        if {$kind eq "port" && $driver in $::ASYNC_INPUTS} {
             dict set synchronizers [$inst getName] first
-        } else {
-            dict set synchronizers [$inst getName] second
+        } elseif {$kind eq "pin"} {
+            dict set plain [$inst getName] [[$driver getInst] getName]
+        }
+    }
+    dict for {name source} $plain {
+        if {[dict exists $synchronizers $source] && [dict get $synchronizers $source] eq "first"} {
+            dict set synchronizers $name second
         }
     }
     puts "reset synchronizer flops [dict size $synchronizers]: $synchronizers"

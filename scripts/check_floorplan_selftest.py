@@ -71,6 +71,19 @@ def open_scan_input(text):
     return text[:match.start()] + text[match.end():], match.group(1)
 
 
+def chain_onto_synchronizer(text):
+    """Feeds the last chain's scan-out buffer from the first stage of the AXI
+    reset synchronizer instead of the chain's last flop."""
+    nets = text.index("\nNETS ")
+    port = re.compile(r"^    - scan_out\[7\] \( PIN scan_out\[7\] \) \( (\S+) Y \)", re.M).search(text, nets)
+    buffer = port.group(1)
+    pin = f" ( {buffer} A )"
+    start = text.index(pin, nets)
+    text = text[:start] + text[start + len(pin):]
+    stage = re.compile(r"^(    - \S+ \( u_axi_reset\.stage_1\S* QN \))", re.M).search(text, nets)
+    return text[:stage.end()] + pin + text[stage.end():]
+
+
 def main():
     WORK.mkdir(parents=True, exist_ok=True)
     tile = pathlib.Path("build/cor_tile/place.def").read_text()
@@ -79,6 +92,7 @@ def main():
     turned, sram = turn_first_sram(top)
     strayed, cell = cell_into_channel(top)
     opened, flop = open_scan_input(tile)
+    misled = chain_onto_synchronizer(top)
     cases = [
         ("pin_moved", "cor_tile", move_pin_across(tile, "x_in[0]"),
          re.escape("MISS: pin x_in[0] is on the east edge, planned on the west edge")),
@@ -88,6 +102,8 @@ def main():
          r"MISS: chain scan_in\[\d\] breaks after \d+ stops"),
         ("sram_turned", "chabahar_cor", turned,
          re.escape(f"MISS: SRAM {sram} is turned R90")),
+        ("chain_on_synchronizer", "chabahar_cor", misled,
+         re.escape("MISS: chain scan_in[7] ends on the first stage of a reset synchronizer, u_axi_reset.stage_1")),
         ("cell_in_channel", "chabahar_cor", strayed,
          re.escape("MISS: cells in the channels outside the clock sites: 1, first ") + ".*" + re.escape(cell)),
     ]
