@@ -1133,7 +1133,7 @@ module chabahar_cor_tb;
   // counter segment; the other streams are idle, which keeps the run short.
   task automatic run_gaps();
     cor_integration rec;
-    int at;
+    int at, start;
     int pct[8] = '{100, 50, 90, 10, 75, 30, 100, 0};
     int thresholds[8] = '{15, 45, 75, 105, 15, 45, 75, 105};
     stim_correlated();
@@ -1151,8 +1151,20 @@ module chabahar_cor_tb;
     stim_hold(0, 1, 8'd5);
     stim_hold(4, 0, -8'sd5);
     stim_hold(4, 1, -8'sd5);
-    read_result(1, 256, rec);
+    // the N = 1 result with its gaps, every tile's words
+    read_result(1, 1024, rec);
     release_result();
+
+    // The held levels change 512 samples before the end, so that the held
+    // counts end at 0x1FE00 and 0x200 rather than at 2^17, and every bit of
+    // the middle segment's snapshot reads 1 in some word.
+    while (model.running_dumps() != 128) @(negedge clk);
+    start = model.running_start();
+    wait_index(start + 128 * DUMP - 512 - LEAD);
+    stim_hold(0, 0, -8'sd100);
+    stim_hold(0, 1, -8'sd100);
+    stim_hold(4, 0, 8'sd100);
+    stim_hold(4, 1, 8'sd100);
 
     wait_irq(140000, at);
     read_result(1, 64, rec);
