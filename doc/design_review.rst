@@ -155,3 +155,80 @@ plan's.
      - low
      - The bit is reset with the AXI reset.
      - ``make check-xprop``
+
+Second review of the plan
+-------------------------
+
+Five cases were raised by a second reading of the plan and the
+requirements, without running anything. Each was checked against the
+design as it stood by a directed bench case; the outcome column says
+whether the design changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - case
+     - outcome
+     - resolution
+     - covered by
+   * - R2-1
+     - A strobe about 100 cycles after a kept integration's end moves a
+       dump into the readout of that integration's last window; if the
+       dump overwrote the shadow registers, the kept result would lose
+       most of its last window.
+     - already handled
+     - A dump that lands inside a readout restarts the tile sums but
+       neither reloads the shadow registers nor starts a readout, so the
+       kept result stays whole and flips; only the integration that
+       started at the end is abandoned. The specification now says so
+       for this case.
+     - bench ``+test=dr4_offset`` (strobe 100 cycles after a kept end,
+       whole 1,024-word read against the model)
+   * - R2-2
+     - The reset synchronizers' outputs fell asynchronously and fed
+       synchronously reset registers, and through them logic of the
+       other domain, so a reset edge close to a clock edge could leave
+       registers metastable or reset on different edges.
+     - fixed
+     - Each reset pin is sampled as data by two-stage synchronizers of
+       each clock that it resets, so every internal reset changes on its
+       own clock edge. The specification gives the latencies and a
+       minimum pulse of 16 core cycles.
+     - sign-off ``crossings`` (synchronizer scheme on both pins); bench
+       ``+test=resets``, ``+test=dr2``, ``+test=dr3``
+   * - R2-3
+     - One-cycle events between the clocks could be lost or seen twice
+       depending on the phase of ``axi_clk`` at the core's edge 0.
+     - already handled
+     - Every core-to-AXI signal is a held level (READY drives ``irq``),
+       and every AXI-to-core request is edge-detected in the core. The
+       specification now states the rule. The bench releases the core
+       reset on both ``axi_clk`` phases and moves the timer by odd
+       amounts, and checks ``irq``, RELEASE and the results.
+     - bench ``+test=dr2`` (reset released on the other phase, strobe in
+       the hold, result delivered), ``+test=dr4_offset`` (timer moved by
+       one cycle each way), ``+test=resets``
+   * - R2-4
+     - A core reset alone could assert between an accepted read and its
+       data, and ``arready``, a register, was still high at the next
+       ``axi_clk`` edge, so a second read could be accepted while the
+       core was in reset.
+     - fixed
+     - The slave drops its readies when ``rst_n`` falls, finishes every
+       accepted access that needs the core, and only then lets the core
+       enter reset (``core_quiet``); an accepted read returns the value
+       from before the reset. The specification lists the order.
+     - bench ``+test=resets`` (back-to-back reads of SEQ while ``rst_n``
+       falls, on both phases; seen to fail with the core entering reset
+       at once) and the bench's protocol checker
+   * - R2-5
+     - A strobe seen inside the reset hold was applied at the end of the
+       hold, so a chip whose reset had just ended named a later boundary
+       than the others that saw the same strobe.
+     - fixed
+     - A strobe names e + STROBE wherever e lies, the hold included
+       (e + STROBE always lies after the hold).
+     - bench ``+test=dr2`` (strobe at edge 7 inside the hold; result
+       starts at 7 + STROBE)

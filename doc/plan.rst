@@ -37,6 +37,8 @@ axi_slave         AXI4-Lite slave, configuration and status registers
 clock_gate,       wrappers around the kit's ICG cell, the reset
 reset_sync,       synchronizer flops and the SRAM macro
 sram_256x64
+core_reset        the core reset's synchronizer and the register that lets
+                  the core enter reset once the AXI slave is quiet
 ================  ========================================================
 
 Pipeline and lag mapping
@@ -151,8 +153,10 @@ notch east (y_*)              68     M4, M6     0.548 um
 south of the east leg         132    M5, M7     0.576 um
 ============================  =====  =========  =========
 
-The top routes signals on M1 to M7 and crosses the tiles on M6 and M7
-only. M8 and M9 carry power.
+The top routes signals on M2 to M7, reaching the cells' M1 pins by M1-M2
+vias, and crosses the tiles on M6 and M7 only. M8 and M9 carry power. The
+top lays no M1 wire: one that the router laid along a cell pin covered the
+pin's V0 on both sides, which the deck's V0.M1.AUX.3 forbids.
 
 Clocking
 --------
@@ -161,7 +165,10 @@ Clocking
 own pin. The chip divides ``axi_clk`` by two from the same source and
 aligns its rising edges with ``core_clk``, so the two are related clocks
 and every path between them is timed as an ordinary path. Only the two
-resets need synchronizers.
+resets need synchronizers. Since the core's edge 0 may fall on either
+phase of ``axi_clk``, every signal between the clocks is a held level or a
+one-cycle request that the core edge-detects (interface specification,
+"Crossings between the clocks").
 
 The top's core tree drives the 16 tile clock pins through the crossing
 sites, the four SRAMs and the top registers, balanced to the tiles' own
@@ -216,12 +223,18 @@ the top, for the rack's power and cooling budget. LVT is unrestricted.
 Resets and test
 ---------------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. All other registers use synchronous reset
-from the synchronizer outputs, because ASAP7 scan flops have no
-asynchronous reset. ``test_mode`` bypasses both synchronizers.
+Each reset pin is sampled as data by a two-flop synchronizer in each
+domain that it resets, so both of its edges act on clock edges. All other
+registers use synchronous reset from the synchronizer outputs, because
+ASAP7 scan flops have no asynchronous reset. ``rst_n`` also reaches the
+AXI slave through an ``axi_clk`` synchronizer: the slave stops taking
+transfers, finishes those that need the core, and raises ``core_quiet``;
+only then does the core's reset register (``core_reset``) put the core in
+reset. The core leaves reset on its own synchronizer. ``test_mode``
+bypasses the synchronizers.
 
-Every register but the synchronizer flops is a scan flop. The flops are
+Every register but the synchronizer flops is a scan flop (the flow keeps
+them out by name, SCAN_SKIP). The flops are
 swapped for scan flops after the floorplan and stitched by location after
 the first global placement.
 
@@ -231,7 +244,7 @@ chain    what                                    flops
 0 to 3   tile column c: segment 0 up rows 0 to   8 x 1,092 = 8,736
          3, segment 1 down rows 3 to 0
 4 to 6   top registers on core_clk, by location  1,409 to 1,410
-7        top registers on axi_clk                137
+7        top registers on axi_clk                138
 =======  ======================================  ==================
 
 The top joins segment 0 of row 3 to segment 1 of row 3 in the row above

@@ -81,3 +81,13 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 1
      - 48,763 in the core, 65%
      - Clock trees, routing and first sign-off of the top
+   * - second review, routed from M2
+     - chabahar_cor
+     - routed, filled, GDS, whole sign-off (SIGNOFF PASS)
+     - +135.0 (sign-off, SS)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out); sign-off drc 0
+     - 48,773 in the core, 65%
+     - Second review: resets and strobe, and the top routed from M2

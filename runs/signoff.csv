@@ -1,19 +1,19 @@
 name,figure,value
 chabahar_cor,bench_cycles,32741
 chabahar_cor,bench_products_per_cycle,512
-chabahar_cor,cell_area_um2,3076.72
+chabahar_cor,cell_area_um2,3053.04
 chabahar_cor,core_area_um2,75137.6
 chabahar_cor,die_area_um2,76330.6
-chabahar_cor,excepted_endpoints,3946
+chabahar_cor,excepted_endpoints,3936
 chabahar_cor,exceptions,8
-chabahar_cor,hold_slack_ns,0.006994
+chabahar_cor,hold_slack_ns,0.007529
 chabahar_cor,max_delays_ns,10.941
 chabahar_cor,period_ns,0.941
-chabahar_cor,power_mw,119.622
-chabahar_cor,setup_slack_ns,0.140473
-chabahar_cor,synth_cells,14388
-chabahar_cor,timed_endpoints,18855
-chabahar_cor,wire_length_um,165403
+chabahar_cor,power_mw,119.419
+chabahar_cor,setup_slack_ns,0.134991
+chabahar_cor,synth_cells,14305
+chabahar_cor,timed_endpoints,18857
+chabahar_cor,wire_length_um,163508
 cor_tile,bench_cycles,32741
 cor_tile,bench_products_per_cycle,512
 cor_tile,cell_area_um2,1537.14

@@ -16,68 +16,83 @@ The routed tile is in doc/figures/cor_tile_routed.png.
 ## Targets and results
 
 Figures are from the runs named in runs/index.rst, each at the commit its
-record names; the own checks were run on the routed layouts before commit
-22e88e9.
+record names. The top's figures and the own checks come from the layout of
+commit c4110bc (runs record "Second review: resets and strobe, and the top
+routed from M2"); the tile's layout has not changed since commit 2adeec6.
 The sign-off verdict of each level is in the last rows.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | tile +9.2 ps setup, +8.4 ps hold (FF) at sign-off | tile sign-off |
+| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | tile +9.2 ps setup, +8.4 ps hold (FF); top +135.0 ps setup, +7.5 ps hold (FF), at sign-off | tile and top sign-off |
 | throughput, complex products a cycle | at least 512 | 512 | bench, workload run |
 | lags per tile | 24 to 32 | 32 | first synthesis |
 | tile size | 20,000 cells (estimate) | 8,760 synthesized, 9,330 routed; LAGS kept at 32 | first synthesis, tile sign-off |
-| top's own cells | 24,000 (twice the estimate) | 14,263 synthesized | first synthesis |
+| top's own cells | 24,000 (twice the estimate) | 14,263 at first synthesis, 14,305 now | first synthesis, top sign-off |
 | tile utilization | 60% at the start | 60.0% at the floorplan, 63.2% routed | tile sign-off |
 | placed timing, both levels | WNS no worse than about -47 ps | tile +33.2 ps, top +51.1 ps | first placements |
-| SLVT share of all cells | at most 28% | 5.5% (16 tiles and the top) | make check-slvt |
+| SLVT share of all cells | at most 28% | 4.9% (16 tiles and the top) | make check-slvt |
 | paired pins across the channels | aligned | 264 of 264 aligned | make check-pairs |
-| insertion delay, core_clk / axi_clk | 595 / 714 ps | 472.9 / 481.9 ps at SS, 298.2 / 301.1 ps at FF, tiles included (routed layouts) | make check-clock |
-| clock skew across the hierarchy | 100 ps | 97.2 ps at SS, 59.0 ps at FF on core_clk; 6.0 and 3.7 ps on axi_clk | make check-clock |
-| flat timing across the hierarchy | no negative slack | worst setup +160.2 ps (SS, tile to top), worst hold +14.7 ps (FF, tile to top), routed layouts with extracted wires | make check-flat |
+| insertion delay, core_clk / axi_clk | 595 / 714 ps | 447.5 / 451.6 ps at SS, 285.4 / 285.5 ps at FF, tiles included (routed layouts) | make check-clock |
+| clock skew across the hierarchy | 100 ps | 85.9 ps at SS, 54.1 ps at FF on core_clk; 6.4 and 8.2 ps on axi_clk | make check-clock |
+| flat timing across the hierarchy | no negative slack | worst setup +151.6 ps (SS, tile to top), worst hold +16.8 ps (FF, top to tile), routed layouts with extracted wires | make check-flat |
 | static IR drop, tile share | 0.5% | 0.187% | tile sign-off |
-| static IR drop, top share | 2.5% | VDD 1.53%, VSS 1.34%, fed at the 50 um bumps | top sign-off |
-| scan chains | every chain shifts | 8 chains, 8,736 x 4, 1,409, 1,409, 1,410 and 137 flops, every bit matched | make check-scan |
+| static IR drop, top share | 2.5% | 1.67%, fed at the 50 um bumps | top sign-off |
+| scan chains | every chain shifts | 8 chains, 8,736 x 4, 1,409, 1,410, 1,410 and 138 flops, every bit matched | make check-scan |
 | control outputs after reset | never unknown | 9 of 9 known | make check-xprop |
-| coverage, lines and branches | 90% | passed | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | passed (5 survivors answered, one equivalent) | sign-off mutants |
+| coverage, lines and branches | 90% | 99.5% and 98.8% | top sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 (survivors listed under Open) | top sign-off |
 | sign-off, cor_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off |
-| sign-off, chabahar_cor | SIGNOFF PASS | not signed off: 28 checks passed (setup +140.5 ps SS, hold +7.0 ps FF); drc failed on one V0.M1.AUX.3 marker, listed in signoff/pending | top sign-off |
+| sign-off, chabahar_cor | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit 0b22d2f) | top sign-off |
 
 ## Status
 
 Both levels are implemented at full size, LAGS = 32, and routed to GDS
-at 941 ps. The RTL is frozen at commit fb3f3dc (runs record "Bench,
-coverage, mutants and the RTL freeze").
+at 941 ps. The RTL was frozen at commit fb3f3dc (runs record "Bench,
+coverage, mutants and the RTL freeze"); three changes came after it, each
+from a case of the second review of the plan (doc/design_review.rst,
+R2-2, R2-4 and R2-5, commit a1d541c).
 
 Closed:
 
 - `cor_tile` is signed off: SIGNOFF PASS, 27 checks, in both modes at
   the slow and fast corners, with DRC, LVS, power and drop (runs record
-  "Clock tree, routing and first sign-off of the tile", commit 2adeec6).
-- The bench's twelve runs pass on the RTL and on the netlists, with 99.5%
-  line and 98.3% branch coverage and 28 of 30 and 17 of 20 mutants caught.
+  "Clock tree, routing and first sign-off of the tile", commit 2adeec6;
+  run again on this session's RTL and bench with the same verdict).
+- `chabahar_cor` is signed off: SIGNOFF PASS, 29 checks, in both modes
+  at the slow and fast corners (setup +135.0 ps at SS, hold +7.5 ps at
+  FF), with DRC, LVS, levels, power (119.4 mW) and drop (1.67%) (runs
+  record "Second review: resets and strobe, and the top routed from M2",
+  commit 0b22d2f). The drc marker of the run before (V0.M1.AUX.3) is gone
+  since the top routes its signals from M2.
+- The five cases of the second review each have a directed bench case:
+  two held for the design as it was (a strobe soon after a kept
+  integration's end, events between the clocks on either phase) and three
+  were fixed (both reset edges synchronized, the core entering reset only
+  once the AXI slave is quiet, a strobe inside the reset hold named from
+  its edge).
+- The bench's twelve runs pass on the RTL and on the netlists.
 - Every own check passes on the routed layouts: paired pins, SLVT share,
   insertion delay and skew across the hierarchy, flat timing across the
-  hierarchy at both corners, scan shift through all eight chains, and the
-  four-state reset simulation.
-- CI (`make ci`, about 16 minutes) passes from a clean clone.
+  hierarchy at both corners, scan shift through all eight chains, the
+  floorplan and scan-target check, and the four-state reset simulation.
+- CI (`make ci`) passes from a clean clone.
 
 Open:
 
-- `chabahar_cor` is not signed off. Its whole run with `--record`
-  passed 28 checks, among them timing in both modes at both corners,
-  routing, LVS, levels, power and drop, and wrote its row in
-  runs/signoff.csv. drc failed on one marker of V0.M1.AUX.3 at
-  (92.21, 23.08): the router lands some pins with two M1-M2 vias 36 nm
-  apart, and 84 such pairs remain after rerouting. The deck checked 162 of
-  806 windows, so more may exist. The marker stands in signoff/pending.
-  The next whole run, expected OPEN, was not run.
 - The router's own final check on the top leaves 272 markers where the
   notch-edge pins meet the notch, which it counts as an obstruction; the
   flow leaves the notch out of that check, and sign-off's routing check
-  passed.
+  passes.
+- Sign-off's drc checks a fifth of the top's windows (162 of 806); the
+  other windows were not checked by it.
 - Margins are thin: the tile signs off with +9.2 ps setup and +8.4 ps hold,
-  and core_clk skew across the hierarchy is 97.2 ps against 100 ps at SS.
+  and the top with +7.5 ps hold at FF.
+- Mutant survivors: at the top, 5 (a discarded readout written into the
+  active buffer, argued equivalent, not proved), 16 (a count snapshot bit
+  that the held counts never set) and 99 (a counter segment's top bit at
+  a clear); at the tile, whose own bench runs only the workload, two in
+  the valid gating of a lag's products and four in lag clock-gate enables.
+  They are within the bars and have no better test yet.
 
 The sign-off command is the project's sign-off; it is installed on the
 machine and is not part of the repository. The team's own synthesis,
@@ -90,7 +105,7 @@ tools/README.rst.
 |---|---|
 | doc/interface.rst | the specification: ports, registers, sample indices, windows, integrations, strobes, resets, the tile interface |
 | doc/plan.rst | the implementation plan: structure, sizes, floorplan, clocking, budgets, scan plan |
-| doc/design_review.rst | the review findings DR-1 to DR-9 and the runs that cover them |
+| doc/design_review.rst | the review findings DR-1 to DR-9, later findings, the second review's cases R2-1 to R2-5, and the runs that cover them |
 | runs/ | the run table (runs/index.rst) and a record of each run that decided something |
 | tools/README.rst | the team tools, their versions and which tool runs each step |
 
