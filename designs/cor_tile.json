@@ -42,7 +42,8 @@
     "inc": [],
     "instance": "dut.u_tile_0_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps"
     ],
     "seconds": 40
   },

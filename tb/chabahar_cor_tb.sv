@@ -1128,9 +1128,11 @@ module chabahar_cor_tb;
   endtask
 
   // Valid gaps at N = 1, then one integration of 128 dumps. In that one
-  // X0 and Y0 are held at one level each (+1 and -1) and always valid, so
-  // that their counts reach 2^17 and run through every bit of the middle
-  // counter segment; the other streams are idle, which keeps the run short.
+  // each component of X0 and Y0 is held at a level of its own (+1, -3, -1
+  // and +3, one of each code) and always valid, so that their counts run
+  // through every bit of the middle counter segment; the other streams are
+  // idle, which keeps the run short. The real parts' counts end at 2^17,
+  // with a carry into the segment's top bit.
   task automatic run_gaps();
     cor_integration rec;
     int at, start;
@@ -1147,24 +1149,22 @@ module chabahar_cor_tb;
     // the next start takes 128 dumps of held samples
     reg_write(A_DUMPS, 127);
     foreach (valid_pct[s]) valid_pct[s] = (s == 0 || s == 4) ? 100 : 0;
-    stim_hold(0, 0, 8'd5);
-    stim_hold(0, 1, 8'd5);
+    stim_hold(0, 0, 8'sd5);
+    stim_hold(0, 1, -8'sd100);
     stim_hold(4, 0, -8'sd5);
-    stim_hold(4, 1, -8'sd5);
+    stim_hold(4, 1, 8'sd100);
     // the N = 1 result with its gaps, every tile's words
     read_result(1, 1024, rec);
     release_result();
 
-    // The held levels change 512 samples before the end, so that the held
-    // counts end at 0x1FE00 and 0x200 rather than at 2^17, and every bit of
-    // the middle segment's snapshot reads 1 in some word.
+    // The imaginary parts' levels change 512 samples before the end, so that
+    // their counts end near 0x1FE00 and 0x200 rather than at 2^17, and every
+    // bit of the middle segment's snapshot reads 1 in some word.
     while (model.running_dumps() != 128) @(negedge clk);
     start = model.running_start();
     wait_index(start + 128 * DUMP - 512 - LEAD);
-    stim_hold(0, 0, -8'sd100);
-    stim_hold(0, 1, -8'sd100);
-    stim_hold(4, 0, 8'sd100);
-    stim_hold(4, 1, 8'sd100);
+    stim_hold(0, 1, 8'sd5);
+    stim_hold(4, 1, -8'sd5);
 
     wait_irq(140000, at);
     read_result(1, 64, rec);
