@@ -1128,11 +1128,13 @@ module chabahar_cor_tb;
   endtask
 
   // Valid gaps at N = 1, then one integration of 128 dumps. In that one
-  // each component of X0 and Y0 is held at a level of its own (+1, -3, -1
-  // and +3, one of each code) and always valid, so that their counts run
-  // through every bit of the middle counter segment; the other streams are
-  // idle, which keeps the run short. The real parts' counts end at 2^17,
-  // with a carry into the segment's top bit.
+  // X0 and Y0 are held and always valid, so that their counts run through
+  // the middle counter segment; the other streams are idle, which keeps
+  // the run short. The real parts stay at +1 and -1 and their counts end at
+  // 2^17, with a carry into the segment's top bit. The imaginary parts
+  // start there too, move to -3 and +3 after 0xC000 samples and come back
+  // for the last 512, so that each of the four codes that they visit ends
+  // past 16,384 (0xC200 and 0x13E00), with middle bits set.
   task automatic run_gaps();
     cor_integration rec;
     int at, start;
@@ -1150,18 +1152,18 @@ module chabahar_cor_tb;
     reg_write(A_DUMPS, 127);
     foreach (valid_pct[s]) valid_pct[s] = (s == 0 || s == 4) ? 100 : 0;
     stim_hold(0, 0, 8'sd5);
-    stim_hold(0, 1, -8'sd100);
+    stim_hold(0, 1, 8'sd5);
     stim_hold(4, 0, -8'sd5);
-    stim_hold(4, 1, 8'sd100);
+    stim_hold(4, 1, -8'sd5);
     // the N = 1 result with its gaps, every tile's words
     read_result(1, 1024, rec);
     release_result();
 
-    // The imaginary parts' levels change 512 samples before the end, so that
-    // their counts end near 0x1FE00 and 0x200 rather than at 2^17, and every
-    // bit of the middle segment's snapshot reads 1 in some word.
     while (model.running_dumps() != 128) @(negedge clk);
     start = model.running_start();
+    wait_index(start + 'hC000 - LEAD);
+    stim_hold(0, 1, -8'sd100);
+    stim_hold(4, 1, 8'sd100);
     wait_index(start + 128 * DUMP - 512 - LEAD);
     stim_hold(0, 1, 8'sd5);
     stim_hold(4, 1, -8'sd5);
