@@ -159,8 +159,11 @@ cells, all levels     154,408
 ====================  ==========================================
 
 The tile's whole run was made again on this session's RTL and bench
-(``--out build/signoff/cor_tile-2``): SIGNOFF PASS, 27 checks, its record
-check passing against the tile's rows of 2adeec6.
+(``--out build/signoff/cor_tile-2``), and once more at 070f96d, where its
+bench runs the gaps run too (``--out build/signoff/cor_tile-4``): SIGNOFF
+PASS, 27 checks, each time, its record check passing against the tile's
+rows of 2adeec6. CI at 070f96d passed all 13 steps from a clean clone; its
+mutant run on the top left only survivor 5.
 
 Not checked, and open
 ---------------------
@@ -168,16 +171,25 @@ Not checked, and open
 - Sign-off's drc saw 162 of the top's 806 windows, and no other deck ran
   on the rest; only the rule V0.M1.AUX.3 was run over the whole die, by
   the scratch run named above.
-- Survivor 16 is a snapshot bit of the word for Y0's imaginary part at
-  code 1 (level +3); the gaps run's held values give that word only a
-  small count, so the change to the gaps run above did not reach it.
-  Survivor 99 inverts a counter segment's top bit when it is cleared,
-  which only a clear in the same cycle as a carry into that bit shows.
-  Survivor 5 is the one argued equivalent before (runs record "Bench,
-  coverage, mutants and the RTL freeze"). Survivor 21 of the first run
-  (a product counted with an invalid sample in tile (2, 2)) is caught
-  since the gaps run reads every tile.
-- The tile's own bench runs only the workload, whose samples are all
-  valid; its mutant draw leaves two survivors in the valid gating of a
-  lag's products (cor_lag.sv lines 57 and 64) and four in lag clock-gate
-  enables stuck at 1 (line 74).
+- Mutant survivors. Survivor 21 of the first run (a product counted with
+  an invalid sample in tile (2, 2)) is caught since the gaps run reads
+  every tile. At the top, survivor 16 (a snapshot bit of Y0's imaginary
+  count at code 1, which the held counts never set) and 99 (a counter
+  segment's top bit inverted, which shows only after a carry into it) got
+  a better gaps run in the commits after 0b22d2f: its real parts' counts
+  end at 2^17 and its imaginary parts' at 0xC200 and 0x13E00. A first try
+  lost mutant 106 in CI; the second keeps it. With the mutated netlist of
+  the sign-off run above and the final bench, 16, 21, 99 and 106 each fail
+  the gaps run by hand, and it passes with no mutant. No whole top run was
+  made after these bench-only commits; CI's run of bench, coverage and
+  mutants on the top covers them. Survivor 5 is the one argued equivalent
+  before (runs record "Bench, coverage, mutants and the RTL freeze").
+- The tile's own bench ran only the workload, whose samples are all
+  valid, and its draw left two survivors in the valid gating of a lag's
+  products (cor_lag.sv lines 57 and 64). It now runs the gaps run too, and
+  both are caught. Five survivors remain there, each a lag's shadow clock
+  gate enabled in every cycle (line 74), argued equivalent here, without
+  a proof: with the gate always on, the shadow loads the running sums in
+  cycles with neither dump nor shift, but a readout always starts with
+  the dump that loads it and shifts in every cycle until it ends, and the
+  accumulator reads the chain only during a readout.

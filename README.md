@@ -56,8 +56,10 @@ Closed:
 
 - `cor_tile` is signed off: SIGNOFF PASS, 27 checks, in both modes at
   the slow and fast corners, with DRC, LVS, power and drop (runs record
-  "Clock tree, routing and first sign-off of the tile", commit 2adeec6;
-  run again on this session's RTL and bench with the same verdict).
+  "Clock tree, routing and first sign-off of the tile", commit 2adeec6).
+  Its layout is unchanged since; its whole run was made again at commit
+  070f96d, with its bench now running the gaps run too: SIGNOFF PASS,
+  27 checks.
 - `chabahar_cor` is signed off: SIGNOFF PASS, 29 checks, in both modes
   at the slow and fast corners (setup +135.0 ps at SS, hold +7.5 ps at
   FF), with DRC, LVS, levels, power (119.4 mW) and drop (1.67%) (runs
@@ -70,12 +72,14 @@ Closed:
   were fixed (both reset edges synchronized, the core entering reset only
   once the AXI slave is quiet, a strobe inside the reset hold named from
   its edge).
-- The bench's twelve runs pass on the RTL and on the netlists.
+- The bench's twelve runs pass on the RTL (CI, at the last commit) and on
+  the synthesized and routed netlists (sign-off gatesim at 0b22d2f).
 - Every own check passes on the routed layouts: paired pins, SLVT share,
   insertion delay and skew across the hierarchy, flat timing across the
   hierarchy at both corners, scan shift through all eight chains, the
   floorplan and scan-target check, and the four-state reset simulation.
-- CI (`make ci`) passes from a clean clone.
+- CI (`make ci`, 13 steps, about 20 minutes) passes from a clean clone
+  at commit 070f96d; its mutant draw on the top leaves only survivor 5.
 
 Open:
 
@@ -87,12 +91,13 @@ Open:
   other windows were not checked by it.
 - Margins are thin: the tile signs off with +9.2 ps setup and +8.4 ps hold,
   and the top with +7.5 ps hold at FF.
-- Mutant survivors: at the top, 5 (a discarded readout written into the
-  active buffer, argued equivalent, not proved), 16 (a count snapshot bit
-  that the held counts never set) and 99 (a counter segment's top bit at
-  a clear); at the tile, whose own bench runs only the workload, two in
-  the valid gating of a lag's products and four in lag clock-gate enables.
-  They are within the bars and have no better test yet.
+- Mutant survivors argued equivalent, without a proof: at the top, 5 (a
+  discarded readout written into the active buffer); at the tile, five
+  lag shadow clock gates enabled in every cycle. The top's survivors 16
+  and 99 of the sign-off run and the tile's two in the valid gating of a
+  lag's products have better tests since (the gaps run, which the tile's
+  bench now runs too); no whole top run was made after those bench-only
+  commits.
 
 The sign-off command is the project's sign-off; it is installed on the
 machine and is not part of the repository. The team's own synthesis,
