@@ -40,7 +40,7 @@ The sign-off verdict of each level is in the last rows.
 | scan chains | every chain shifts | 8 chains, 8,736 x 4, 1,409, 1,410, 1,410 and 138 flops, every bit matched | make check-scan |
 | control outputs after reset | never unknown | 9 of 9 known | make check-xprop |
 | coverage, lines and branches | 90% | 99.5% and 98.8% | top sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 (survivors listed under Open) | top sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 at sign-off; in CI at 070f96d, with the better gaps run, only survivor 5 (see Open) | top sign-off, CI |
 | sign-off, cor_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off |
 | sign-off, chabahar_cor | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit 0b22d2f) | top sign-off |
 
@@ -67,7 +67,7 @@ Closed:
   commit 0b22d2f). The drc marker of the run before (V0.M1.AUX.3) is gone
   since the top routes its signals from M2.
 - The five cases of the second review each have a directed bench case:
-  two held for the design as it was (a strobe soon after a kept
+  two were already handled by the design (a strobe soon after a kept
   integration's end, events between the clocks on either phase) and three
   were fixed (both reset edges synchronized, the core entering reset only
   once the AXI slave is quiet, a strobe inside the reset hold named from
