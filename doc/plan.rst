@@ -93,6 +93,42 @@ The tile routes on M1 to M5. Its supply is M1 and M2 rails with M5
 straps, which are also its supply pins. Nothing of the tile lies above
 M5, so the top can cross it on M6 and M7.
 
+Outline goals
+~~~~~~~~~~~~~
+
+The outlines were fixed at the RTL freeze and are held as goals on the
+die area at each level. Both are recomputed from the figures of this
+plan as follows (ASAP7 rows are 0.270 um high, sites 0.054 um wide).
+
+========================================  ============================
+step                                      figure
+========================================  ============================
+tile cell area after the scan swap        1,472 um2
+core at 60% utilization                   2,453 um2, 49.53 um square
+core snapped to 915 sites x 184 rows      49.410 x 49.680 um
+die with a 1.08 um margin on every side   51.570 x 51.840 um
+tile die area                             2,673.4 um2, goal 2,675 um2
+========================================  ============================
+
+The top's width is the west margin (1.08 um), the spine (5.4 um) and the
+channel to the array (10 um), which is 16.48 um and is rounded up to the
+0.432 um origin grid (16.848 um). The array adds 4 x 51.570 + 3 x 10 =
+236.28 um, the east edge of the core is rounded up to a site and the
+east margin adds 1.08 um, which gives 254.232 um. Its height is the
+south margin (1.08 um), the strip (46.44 um, the 42 um SRAM with its two
+2.16 um halos rounded up to a row), the channel (10 um), rounded up to
+the 2.16 um row grid (58.32 um), then the array (4 x 51.840 + 3 x 10 =
+237.36 um), the 1.08 um gap rounded up to a row, the 2.16 um top row and
+the north margin, which gives 300.240 um.
+
+========================================  ============================
+step                                      figure
+========================================  ============================
+die width                                 254.232 um
+die height                                300.240 um
+bounding box of the notched die           76,330.6 um2, goal 76,335 um2
+========================================  ============================
+
 Top floorplan
 ~~~~~~~~~~~~~
 

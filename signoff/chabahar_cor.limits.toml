@@ -65,3 +65,9 @@ output_ns = [0.0, 0.940]
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 512
+
+# outline at RTL freeze: the bounding box of the notched die, set by the 4 x 4 array of tiles
+# at 60% utilization, 10 um channels, the west spine and the south strip under the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 76335

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 60% utilization of the scan-inserted cell area in a near-square core
+[[goal]]
+figure = "die_area_um2"
+max = 2675
