@@ -88,24 +88,10 @@ drt::check_drc -output_file $REPORTS_DIR/final.drc.rpt
 set markers [open $REPORTS_DIR/final.drc.rpt]
 set text [read $markers]
 close $markers
-# The router's checker takes a notch of the die (the top's) for an
-# obstruction, so each port's pin on the notch's edges shows as a sliver
-# short to it, 2 nm across the outline. The outline is no metal, so these
-# are left out; every other marker counts.
-set violations 0
-set at_notch 0
-foreach {- sources x0 y0 x1 y1} [regexp -all -inline \
-        {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    if {[regexp {^\s*net:(\S+) obstruction:\s*$} $sources -> port]
-            && [[ord::get_db_block] findBTerm $port] ne "NULL" && min($x1 - $x0, $y1 - $y0) <= 0.002} {
-        incr at_notch
-    } else {
-        incr violations
-    }
-}
-if {$violations + $at_notch != [regexp -all -line {^\s*violation type} $text]} {
-    stop "the router's check report has markers that were not read"
-}
+source flow/router_markers.tcl
+set counts [count_router_markers $text [ord::get_db_block]]
+set violations [dict get $counts violations]
+set at_notch [dict get $counts at_notch]
 set antennas [check_antennas]
 set summary "router violations $violations ($at_notch at the die's notch left out), antenna violations $antennas"
 hook final_checks
