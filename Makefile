@@ -7,8 +7,10 @@
 #   make picture-routed           the routed tile as doc/figures/cor_tile_routed.png
 #   make views LEVEL=cor_tile     the tile's timing views, one a corner, from the
 #                                 routed tile once there is one, else the placed
-#   make handoff LEVEL=cor_tile   the routed tile's abstract, netlist, constraints,
-#                                 and a timing view and SPEF for each corner
+#   make handoff LEVEL=cor_tile   the routed tile's GDS, abstract, netlist, each
+#                                 mode's constraints, and a timing view and SPEF
+#                                 for each corner, in build/LEVEL/handoff with a
+#                                 MANIFEST
 #   make gds LEVEL=cor_tile       the routed tile's GDS
 #   make bumps LEVEL=chabahar_cor the top's supply bumps, for the sign-off
 #   make ir LEVEL=chabahar_cor    the top's static drop, fed at its bumps
@@ -19,6 +21,9 @@
 #   make check-slvt               SLVT share of all cells, and the tile's utilization
 #   make check-clock              clock arrivals across both levels, at each corner
 #   make check-flat               paths through the tiles' boundaries, at each corner
+#   make check-handoff            both levels' hand-off views read back, and the top
+#                                 timed on the tile's models against the flat top
+#   make check-abstract           the hand-off abstracts against their dies' notches
 #   make check-scan               a shift through all eight chains of the netlists
 #   make check-xprop              the RTL top through both resets, in four states
 #   make check-selftest           each of these on damaged copies of its inputs
@@ -176,7 +181,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key | $(BUILD)/cts.odb
 	$(call run,route,$(PNR) flow/route.tcl)
 
 $(BUILD)/final.key: $(BUILD)/route.key FORCE
-	$(call key,$< $(FLOW_COMMON) flow/corners.tcl flow/final.tcl flow/scan_check.tcl)
+	$(call key,$< $(FLOW_COMMON) flow/corners.tcl flow/final.tcl flow/router_markers.tcl flow/scan_check.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/route.odb
 	$(call run,final,$(PNR) flow/final.tcl)
@@ -219,17 +224,59 @@ views: $(foreach role,slow typical fast,$(BUILD)/$(TOP_$(LEVEL))_$(role).lib)
 $(BUILD)/$(TOP_$(LEVEL))_%.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl flow/corners.tcl constraints/$(LEVEL).func.sdc
 	$(call run,views_$*,env CORNER=$(CORNER_$*) ROLE=$* VIEW_STAGE=$(VIEW_STAGE) $(PNR) flow/views.tcl)
 
-# everything the level above takes from the routed level: abstract, netlist,
-# constraints as timed, and a timing view and SPEF for each corner
-HANDOFF := $(BUILD)/$(TOP_$(LEVEL)).lef $(BUILD)/final.v $(BUILD)/final.sdc \
-    $(foreach role,slow typical fast,$(BUILD)/$(TOP_$(LEVEL))_$(role).lib $(BUILD)/$(TOP_$(LEVEL))_$(role).spef)
+# everything the level above takes from the routed level, in $(BUILD)/handoff:
+# its GDS, its abstract with the obstructions on the die's own outline
+# (flow/abstract.tcl), its routed netlist with scan, each mode's constraints
+# as plain SDC resolved on the routed database (flow/handoff_sdc.tcl), a
+# timing view and SPEF for each corner, and a MANIFEST of every file with its
+# size in bytes and its sha256
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_NAME := $(TOP_$(LEVEL))
+HANDOFF_VIEWS := $(foreach role,slow typical fast,$(BUILD)/$(HANDOFF_NAME)_$(role).lib $(BUILD)/$(HANDOFF_NAME)_$(role).spef)
+HANDOFF_FILES := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v \
+    $(foreach mode,$(MODES),$(HANDOFF_NAME).$(mode).sdc) \
+    $(foreach role,slow typical fast,$(HANDOFF_NAME)_$(role).lib $(HANDOFF_NAME)_$(role).spef)
 
-handoff: $(BUILD)/final.odb
+handoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) views
-	@for file in $(HANDOFF); do \
+	@for file in $(HANDOFF_VIEWS); do \
 	    test -s $$file -a ! $(BUILD)/final.odb -nt $$file || { echo "$(LEVEL): $$file is missing or older than final.odb"; exit 1; }; \
 	done
-	@echo "$(LEVEL): hand-off views written from final.odb"
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(HANDOFF_DIR)/MANIFEST
+	@echo "$(LEVEL): hand-off views written from final.odb to $(HANDOFF_DIR)"
+
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	@cd $(HANDOFF_DIR) && { echo "# file bytes sha256"; \
+	    for file in $(HANDOFF_FILES); do \
+	        echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
+	    done; } > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@echo "$(LEVEL): $@ lists $(words $(HANDOFF_FILES)) files"
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(BUILD)/final.odb flow/abstract.tcl scripts/check_abstract.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run,handoff_abstract,env HANDOFF_LEF=$@ $(PNR) flow/abstract.tcl)
+	@python3 scripts/check_abstract.py $@ $(BUILD)/final.def
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl flow/corners.tcl constraints/$(LEVEL).%.sdc $(BLOCK_LIBS) $(BLOCK_FAST_LIBS)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run,handoff_sdc_$*,env MODE=$* HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl)
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# the routed netlist comes with the final database, and each SPEF with the
+# timing view of its corner
+$(BUILD)/final.v: $(BUILD)/final.odb ;
+$(BUILD)/$(HANDOFF_NAME)_%.spef: $(BUILD)/$(HANDOFF_NAME)_%.lib ;
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).v: $(BUILD)/final.v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%: $(BUILD)/$(HANDOFF_NAME)_%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # GDS of the routed level: its DEF over the kit's cell layouts and the
 # hardened blocks' own GDS; the SRAMs have none and stay black boxes
@@ -281,6 +328,12 @@ check-floorplan:
 check-floorplan-selftest:
 	python3 scripts/check_floorplan_selftest.py
 
+# the final stage's count of the router's markers at the top's notch, on its
+# report and on damaged copies
+check-markers-selftest:
+	@python3 scripts/run_check.py check-markers-selftest build/checks/markers.log --timeout 300 -- \
+	    env CHECK_BUILD=build/chabahar_cor $(PNR) scripts/check_markers_selftest.tcl
+
 # CI: the steps in order, each PASS or FAIL with its time and its log in
 # build/ci, then the count. A failed step does not stop the later ones.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
@@ -312,7 +365,7 @@ ci:
 	@passed=$$(grep -c '^PASS' $(CI_LOGS)/summary); failed=$$(grep -c '^FAIL' $(CI_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: equiv-place check-floorplan check-floorplan-selftest ci
+.PHONY: equiv-place check-floorplan check-floorplan-selftest check-markers-selftest ci
 
 # The project's own checks across the levels, each ending on one PASS or FAIL
 # line with its figure, and their test on damaged copies of their inputs.
@@ -350,12 +403,27 @@ $(FLAT)/%.estimate.spef: FORCE
 	fi
 
 check-clock: $(FLAT_ESTIMATES)
-	@python3 scripts/run_check.py check-clock $(FLAT)/clock.log --timeout 900 --each CORNER=slow,fast -- \
+	@python3 scripts/run_check.py check-clock $(FLAT)/clock.log --timeout 900 --each CORNER=slow,typical,fast -- \
 	    sh -c 'env CHECK=check-clock $(FLAT_ENV) $(FLAT_DAMAGE) $(PNR) scripts/check_clock.tcl'
 
 check-flat: $(FLAT_ESTIMATES)
-	@python3 scripts/run_check.py check-flat $(FLAT)/flat.log --timeout 900 --each CORNER=slow,fast -- \
+	@python3 scripts/run_check.py check-flat $(FLAT)/flat.log --timeout 900 --each CORNER=slow,typical,fast -- \
 	    sh -c 'env CHECK=check-flat CLOCK_TREE_BUILT=1 $(FLAT_ENV) $(FLAT_DAMAGE) $(PNR) scripts/check_flat.tcl'
+
+# The hand-off views of both levels read back as chip integration would, one
+# run a corner: every file there and in its MANIFEST, no warning in reading
+# them, and the top timed on the tile's models against the flat top, on the
+# paths across the tiles' boundaries. HANDOFF_DAMAGE replaces a file
+# (TOP_SDC_func=...) for the check's own test.
+check-handoff:
+	@python3 scripts/run_check.py check-handoff build/checks/handoff.log --timeout 1200 --each CORNER=slow,typical,fast -- \
+	    sh -c 'env CHECK=check-handoff $(HANDOFF_DAMAGE) $(PNR) scripts/check_handoff.tcl'
+
+# the abstracts that the hand-off holds against their dies' notches
+check-abstract:
+	@status=0; for level in cor_tile chabahar_cor; do \
+	    python3 scripts/check_abstract.py build/$$level/handoff/$$level.lef build/$$level/final.def || status=1; \
+	done; exit $$status
 
 # scan shift through the top's latest netlist with the tile's in every instance
 check-scan:
@@ -370,22 +438,40 @@ check-xprop:
 check-selftest:
 	env SIM_GATES="$(SIM_GATES)" SIM_RTL="$(SIM_RTL)" python3 scripts/check_selftest.py $(CHECKS)
 
-.PHONY: check-pairs check-slvt check-clock check-flat check-scan check-xprop check-selftest
+.PHONY: check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
 # Sign-off of both levels from a clean checkout: each level to its GDS and
-# hand-off views, the sign-off command on the tile and then on the top, and
-# the project's own checks across the levels. Every step runs, and the
-# target fails if any step failed.
+# hand-off views, the sign-off command on the tile, the project's own checks
+# across the levels, and the sign-off command on the top. Every step runs,
+# each PASS or FAIL with its log in build/signoff/steps, and the target
+# fails if any step failed. SIGNOFF_FLAGS goes to both sign-off runs
+# (--record after a change that moves the figures, --release for a release).
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := check-pairs check-slvt check-clock check-flat check-scan check-xprop
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop \
+    check-markers-selftest check-floorplan-selftest check-selftest
+
+define signoff_step
+	@start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
+	echo "$$result $(1) ($$(( $$(date +%s) - start )) s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
+	if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/    /'; fi
+
+endef
 
 signoff:
-	@status=0; \
-	$(MAKE) handoff gds LEVEL=cor_tile || status=1; \
-	signoff run signoff/cor_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile || status=1; \
-	$(MAKE) handoff gds LEVEL=chabahar_cor || status=1; \
-	signoff run signoff/chabahar_cor.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
+	@echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown), flags '$(SIGNOFF_FLAGS)'" | tee -a $(SIGNOFF_LOGS)/summary
+	$(call signoff_step,tile_handoff,$(MAKE) handoff gds LEVEL=cor_tile)
+	$(call signoff_step,tile_signoff,signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile)
+	$(call signoff_step,top_handoff,$(MAKE) handoff gds LEVEL=chabahar_cor)
+	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
+	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
+	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
+	$(call signoff_step,top_signoff,signoff run signoff/chabahar_cor.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor)
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary); \
+	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOGS)/summary; test $$failed -eq 0
 
 .PHONY: signoff

@@ -35,7 +35,7 @@ foreach lef $SC_LEF {
     read_lef $lef
 }
 read_lef $PLATFORM_DIR/lef/fakeram_256x64.lef
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 foreach lib [concat [corner_libs $kit] $LIB_DIR/fakeram_256x64.lib] {
     read_liberty $lib
 }
