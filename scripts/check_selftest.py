@@ -120,6 +120,14 @@ def top_spef():
 def slow_net(text, pin, factor=1000.0, branch=False):
     """Multiplies the resistances of the net that connects pin (INST:PIN or
     a port) by factor, or with branch only those that end at the pin."""
+    # a SPEF with a name map names instances by their index, ports by name
+    names = {}
+    if "\n*NAME_MAP" in text:
+        table = text.split("\n*NAME_MAP", 1)[1].split("\n*PORTS", 1)[0].split("\n*D_NET", 1)[0]
+        names = {name: index for index, name in re.findall(r"^(\*\d+) (\S+)$", table, re.M)}
+    instance, _, terminal = pin.rpartition(":")
+    if instance:
+        pin = f"{names.get(instance, instance)}:{terminal}"
     nets = text.split("\n*D_NET ")
     hits = [index for index, net in enumerate(nets)
             if re.search(rf"^\*[IP] {re.escape(pin)}( |$)", net.split("*CAP")[0], re.M)]
@@ -224,6 +232,60 @@ def xprop_cases():
     ]
 
 
+# abstract: the final stage's abstract, which blocks the top's whole box; a
+# pin stretched into the notch; a DEF that is not there
+def abstract_cases():
+    top_def = TOP / "final.def"
+    handoff = TOP / "handoff" / "chabahar_cor.lef"
+    bloated = TOP / "chabahar_cor.lef"
+    for path in (top_def, handoff, bloated):
+        if not path.exists():
+            raise SystemExit(f"FAIL selftest: no {path}; make handoff LEVEL=chabahar_cor first")
+
+    def command(lef, def_file=top_def):
+        return ["python3", "scripts/check_abstract.py", str(lef), str(def_file)]
+
+    # x_re[0] sits on the notch's north edge at y 41.04; its shape now
+    # reaches 1 um down into the notch
+    stretched = substitute(handoff.read_text(), r"(  PIN x_re\[0\]\n(?:.*\n){4}\s+RECT\s+\S+ )41\.04( )",
+                           r"\g<1>40.04\2")
+    yield "abstract", command(handoff), [
+        ("bloated", command(bloated),
+         r"FAIL check-abstract: 20 of \d+ shapes \(20 OBS, \d+ PIN\) overlap the notch \(0\.\.63\.558 x 0\.\.41\.04 um\)"),
+        ("pin_in_notch", command(damage("top.pin_in_notch.lef", stretched)),
+         r"FAIL check-abstract: 1 of \d+ shapes .*: OBS on 0 layers, 1 pins"),
+        ("no_def", command(handoff, WORK / "missing.def"),
+         r"FAIL check-abstract: cannot read"),
+    ]
+
+
+def handoff_command(damage_env=""):
+    return ["make", "-s", "--no-print-directory", "check-handoff", f"HANDOFF_DAMAGE={damage_env}"]
+
+
+# handoff: the top's functional constraints on a port that is not there, a
+# tile abstract with a pin on a layer that the kit lacks, a top timing view
+# that is not there
+def handoff_cases():
+    sdc = TOP / "handoff" / "chabahar_cor.func.sdc"
+    lef = TILE / "handoff" / "cor_tile.lef"
+    for path in (sdc, lef):
+        if not path.exists():
+            raise SystemExit(f"FAIL selftest: no {path}; make handoff first")
+    unknown = damage("top.unknown_port.func.sdc",
+                     substitute(sdc.read_text(), r"\[get_ports \{irq\}\]", "[get_ports {irq_n}]"))
+    layer = damage("tile.bad_layer.lef",
+                   substitute(lef.read_text(), r"(  PIN x_in\[0\]\n(?:.*\n){3}\s+LAYER )M4 ;", r"\1M42 ;"))
+    yield "handoff", handoff_command(), [
+        ("sdc_unknown_port", handoff_command(f"TOP_SDC_func={unknown}"),
+         r"FAIL check-handoff slow: top func SDC: \d+ warnings: .*irq_n"),
+        ("lef_bad_layer", handoff_command(f"TILE_LEF={layer}"),
+         r"FAIL check-handoff slow: tile LEF: \d+ warnings: .*M42"),
+        ("no_lib", handoff_command(f"TOP_LIB={WORK / 'missing.lib'}"),
+         r"FAIL check-handoff slow: no file \S*missing\.lib"),
+    ]
+
+
 CHECKS = {
     "pairs": pairs_cases,
     "slvt": slvt_cases,
@@ -231,6 +293,8 @@ CHECKS = {
     "flat": flat_cases,
     "scan": scan_cases,
     "xprop": xprop_cases,
+    "abstract": abstract_cases,
+    "handoff": handoff_cases,
 }
 
 
