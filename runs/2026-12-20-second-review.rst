@@ -158,6 +158,9 @@ drc                   0 markers judged (162 windows)
 cells, all levels     154,408
 ====================  ==========================================
 
+The SRAM has a typical view only, so the power, the drop and the top's
+slack on paths through the SRAMs are estimates.
+
 The tile's whole run was made again on this session's RTL and bench
 (``--out build/signoff/cor_tile-2``), and once more at 070f96d, where its
 bench runs the gaps run too (``--out build/signoff/cor_tile-4``): SIGNOFF

@@ -219,6 +219,9 @@ utilisation           64.9%
 wire                  165 mm, 189,577 vias
 ====================  ===========================
 
+The SRAM has a typical view only, so the power, the drop and the top's
+slack on paths through the SRAMs are estimates.
+
 The one marker left is on a cell pin that the router entered with two
 M1-M2 vias 36 nm apart (net1987 on ``remap2431``): where the cell's V0
 lies between them, the M1 around it is wider than the V0. The routed top
