@@ -21,6 +21,7 @@
       "rtl/cor_pkg.sv",
       "rtl/clock_gate.sv",
       "rtl/reset_sync.sv",
+      "rtl/core_reset.sv",
       "rtl/sram_256x64.sv",
       "rtl/requantizer.sv",
       "rtl/stream_pipe.sv",
@@ -30,6 +31,7 @@
       "rtl/lta.sv",
       "rtl/axi_slave.sv",
       "rtl/chabahar_cor.sv",
+      "tb/models/sram_activity.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/models/INVx1_ASAP7_75t_R.sv",

@@ -256,6 +256,21 @@ at about 2.5 W/mm2, with 3 mW for each macro.
 SLVT cells may be at most 28% of all cells, counted over the 16 tiles and
 the top, for the rack's power and cooling budget. LVT is unrestricted.
 
+Each lag's shadow registers sit behind one clock gate, enabled by the
+tile's local dump or shift. They are clocked in the cycle of a dump and
+in the 515 shift cycles of the readout after it (516 pulses a readout,
+row r one cycle after row r - 1) and in no other cycle. The sums, the X
+taps and the Y registers run free.
+
+A discarded window costs no SRAM access. The accumulator writes only for
+a window that starts an integration or is added to one, and then writes
+each of the 2 x 4 x 32 = 256 addresses of each macro of the active buffer
+exactly once, 13 to 525 cycles after the boundary, and the other buffer
+not at all. The bench counts the macros' writes a readout against this.
+It does not count the shadow clocks, because a counter in the clock
+gate's model made every run about four times slower, past the bench's
+time budget.
+
 Resets and test
 ---------------
 

@@ -130,13 +130,14 @@ def main():
     parser.add_argument("top_netlist", type=pathlib.Path)
     parser.add_argument("tile_netlist", type=pathlib.Path)
     parser.add_argument("--sram-model", type=pathlib.Path, default=pathlib.Path("tb/models/fakeram_256x64.sv"))
+    parser.add_argument("--sram-count", type=pathlib.Path, default=pathlib.Path("tb/models/sram_activity.sv"))
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/checks/scan"))
     args = parser.parse_args()
 
     simulator = shlex.split(os.environ.get("SIM_GATES", ""))
     if not simulator:
         fail("SIM_GATES names no simulator")
-    for file in (args.top_netlist, args.tile_netlist, args.sram_model):
+    for file in (args.top_netlist, args.tile_netlist, args.sram_model, args.sram_count):
         if not file.exists():
             fail(f"no file {file}")
 
@@ -145,7 +146,7 @@ def main():
     cell_models(pathlib.Path(os.environ["PLATFORM_DIR"]) / "verilog" / "stdcell", work / "cells.v")
     cycles = TILE_CHAIN + CHECKED
     bench(work / "scan_tb.sv", ports(args.top_netlist, "chabahar_cor"), cycles)
-    files = [work / "cells.v", args.sram_model.resolve(), args.tile_netlist.resolve(),
+    files = [work / "cells.v", args.sram_count.resolve(), args.sram_model.resolve(), args.tile_netlist.resolve(),
              args.top_netlist.resolve(), work / "scan_tb.sv"]
     (work / "files.f").write_text("".join(f"{file}\n" for file in files))
     shift = work / "shift.txt"

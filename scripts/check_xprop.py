@@ -10,7 +10,7 @@ import shlex
 import subprocess
 import sys
 
-MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
+MODELS = ["tb/models/sram_activity.sv", "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
           "tb/models/INVx1_ASAP7_75t_R.sv", "tb/models/AO22x1_ASAP7_75t_R.sv"]
 BENCH = "tests/xprop_tb.sv"
 

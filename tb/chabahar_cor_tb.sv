@@ -188,7 +188,9 @@ module chabahar_cor_tb;
   endfunction
 
   task automatic finish_run();
-    int total = bench_errors + model.errors + protocol_errors;
+    int total;
+    activity_report();
+    total = bench_errors + model.errors + protocol_errors;
     $display("FIGURE cycles %0d", pcount);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -304,11 +306,15 @@ module chabahar_cor_tb;
     int captured, next, slot, tap;
     int unsigned word;
     bit strobe_next;
+    cor_integration running;
 
     captured = pcount - 1 - core_base;
     next = pcount - core_base;
-    if (core_live && captured >= 0)
+    if (core_live && captured >= 0) begin
+      running = model.current;
       model.sample(captured, x_valid, x_re, x_im, y_valid, y_re, y_im, integ_strobe);
+      if (model.last_boundary == captured) activity_boundary(captured, running);
+    end
 
     // samples for the next edge
     ring_head = (ring_head + 1) % RING;
@@ -377,6 +383,7 @@ module chabahar_cor_tb;
     strobe_edges.delete();
     train_period = 0;
     model.core_reset();
+    activity_reset();
   endtask
 
   // With other_phase the pin rises early in an axi_clk cycle, which puts the
@@ -666,6 +673,145 @@ module chabahar_cor_tb;
       irq_before = (irq === 1'b1);
     end
   end
+
+  // ---------------------------------------------------------------------
+  // SRAM traffic, as the macro models count it
+  //
+  // A discarded window makes no SRAM write. A written one (the first window
+  // of an integration, or one added to it) makes exactly one write to each
+  // of the 2 * 4 * LAGS addresses of each macro of the active buffer and
+  // none to the other buffer, all within its own readout. The active
+  // buffer changes after a kept integration's last window, and is buffer 0
+  // after a core reset. Offsets count in core indices from the boundary b
+  // that starts the readout.
+
+  localparam int WRITE_FIRST = 13;
+  localparam int WRITE_LAST = 525;
+  localparam int WRITES_PER_MACRO = 8 * LAGS;
+
+  int readout_at[$];
+  bit readout_written[$];
+  bit readout_flip[$];
+  int readout_last = -1000000;
+  int active_buffer = 0;
+  int written_now[4] = '{default: 0};
+  int write_seen[4] = '{default: 0};
+  int readouts_written = 0;
+  int readouts_discarded = 0;
+  int activity_faults = 0;
+  bit macros_all = 0;
+  bit activity_placed = 0;
+
+  function automatic void activity_fault(string text);
+    activity_faults++;
+    if (activity_faults <= 12) fail(text);
+    else bench_errors++;
+  endfunction
+
+  // A boundary that is not inside a readout starts one. Its window is
+  // written when the integration that ran through it goes on or is kept
+  // there, and discarded when none ran or it was abandoned or dropped.
+  function automatic void activity_boundary(int b, cor_integration running);
+    bit written = 0;
+    bit flip = 0;
+    if (b <= readout_last + READOUT) return;
+    readout_last = b;
+    if (running != null) begin
+      if (running.fate == KEPT) begin
+        written = 1;
+        flip = 1;
+      end else if (running.fate == RUNNING) begin
+        written = 1;
+      end
+    end
+    readout_at.push_back(b);
+    readout_written.push_back(written);
+    readout_flip.push_back(flip);
+  endfunction
+
+  function automatic void activity_reset();
+    readout_at.delete();
+    readout_written.delete();
+    readout_flip.delete();
+    readout_last = -1000000;
+    active_buffer = 0;
+    foreach (written_now[m]) written_now[m] = 0;
+  endfunction
+
+  function automatic void activity_place();
+    int placed = 0;
+    activity_placed = 1;
+    for (int m = 0; m < 4; m++) placed += (sram_activity::macros_placed[m] == 1);
+    macros_all = (placed == 4);
+    if (placed != 4) fail($sformatf("%0d of 4 SRAM macros count their accesses", placed));
+  endfunction
+
+  always @(negedge clk) begin
+    int at;
+    int write_delta[4];
+    bit check;
+
+    if (!activity_placed && pcount > 2) activity_place();
+
+    for (int m = 0; m < 4; m++) begin
+      write_delta[m] = 0;
+      if (macros_all) begin
+        write_delta[m] = sram_activity::macros[m].writes - write_seen[m];
+        write_seen[m] = sram_activity::macros[m].writes;
+      end
+    end
+
+    check = core_live && model != null && rst_n === 1'b1 && now_index() >= 0;
+    at = now_index();
+
+    // writes only in a written readout's window, and all of them there
+    if (check && macros_all) begin
+      bit in_window;
+      in_window = 0;
+      if (readout_at.size() > 0 && at >= readout_at[0] + WRITE_FIRST && at <= readout_at[0] + WRITE_LAST) begin
+        in_window = 1;
+        foreach (written_now[m]) written_now[m] += write_delta[m];
+      end else begin
+        foreach (write_delta[m])
+          if (write_delta[m] != 0)
+            activity_fault($sformatf("%0d writes to SRAM macro %0d outside any readout", write_delta[m], m));
+      end
+      if (in_window && at == readout_at[0] + WRITE_LAST) begin
+        for (int m = 0; m < 4; m++) begin
+          int expected;
+          string kind;
+          expected = (readout_written[0] && m / 2 == active_buffer) ? WRITES_PER_MACRO : 0;
+          kind = readout_written[0] ? "written" : "discarded";
+          if (written_now[m] != expected)
+            activity_fault($sformatf("the readout of the %s window that ends at %0d wrote SRAM macro %0d %0d times, not %0d",
+                                     kind, readout_at[0], m, written_now[m], expected));
+          written_now[m] = 0;
+        end
+        if (readout_written[0]) readouts_written++;
+        else readouts_discarded++;
+        if (readout_flip[0]) active_buffer ^= 1;
+      end
+    end
+
+    // readouts that are over
+    while (readout_at.size() > 0 && at > readout_at[0] + WRITE_LAST) begin
+      void'(readout_at.pop_front());
+      void'(readout_written.pop_front());
+      void'(readout_flip.pop_front());
+    end
+  end
+
+  function automatic void activity_report();
+    int writes = 0;
+    int reads = 0;
+    if (!activity_placed || !macros_all) return;
+    for (int m = 0; m < 4; m++) begin
+      writes += sram_activity::macros[m].writes;
+      reads += sram_activity::macros[m].reads;
+    end
+    note($sformatf("SRAM: %0d written readouts with %0d writes to each macro of the active buffer, %0d discarded with none; %0d writes and %0d reads in all",
+                   readouts_written, WRITES_PER_MACRO, readouts_discarded, writes, reads));
+  endfunction
 
   // ---------------------------------------------------------------------
   // Common set-up

@@ -1,5 +1,6 @@
 // Simulation model of the 256 x 64 SRAM macro: plain writes, registered read
-// data that holds while the macro is not enabled
+// data that holds while the macro is not enabled, and a count of its
+// accesses for the bench
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -24,6 +25,19 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
     end
+  end
+
+  // accesses, for the bench
+  sram_activity::macro_count activity;
+
+  initial activity = sram_activity::place_macro($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (activity != null)
+      if (ce_in) begin
+        if (we_in) activity.write();
+        else activity.read();
+      end
   end
 
 endmodule
