@@ -403,12 +403,22 @@ slack, which is positive where the model is optimistic. Slack in ps:
 corner      direction    setup   setup   setup   hold    hold    hold
                          models  flat    error   models  flat    error
 ==========  ===========  ======  ======  ======  ======  ======  ======
-slow SS     top to tile  ..      ..      ..      ..      ..      ..
-slow SS     tile to top  ..      ..      ..      ..      ..      ..
-typical TT  top to tile  ..      ..      ..      ..      ..      ..
-typical TT  tile to top  ..      ..      ..      ..      ..      ..
-fast FF     top to tile  ..      ..      ..      ..      ..      ..
-fast FF     tile to top  ..      ..      ..      ..      ..      ..
+slow SS     top to tile  169.9   170.1   -0.2    56.2    69.0    -12.8
+slow SS     tile to top  174.4   178.9   -4.4    95.6    104.3   -8.6
+typical TT  top to tile  248.4   248.5   -0.2    36.2    44.2    -8.0
+typical TT  tile to top  266.6   269.5   -2.9    56.4    62.2    -5.9
+fast FF     top to tile  288.2   288.4   -0.1    23.8    29.7    -5.9
+fast FF     tile to top  317.8   319.9   -2.1    32.9    37.0    -4.1
 ==========  ===========  ======  ======  ======  ======  ======  ======
 
-The figures will come from the release run's read-back check.
+The figures come from the read-back check of the clean ``make signoff``
+at commit a67bccb. Both sides read the hand-off SDC, whose port budgets
+name one reference register each. The flat check among the own checks
+reads the project's SDC instead, which picks its reference registers in
+the flat design, so its slacks differ (hold top to tile +16.8 ps at FF).
+
+The models are pessimistic on every path class and corner: by up to
+4.4 ps on setup and 12.8 ps on hold, most of it on hold into the tiles.
+The chip needs no extra margin for them. The read-back fails
+if a model turns optimistic by more than 5 ps, which would take margin
+from the chip.
