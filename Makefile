@@ -350,6 +350,7 @@ endef
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
 	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
+	$(call ci_step,tile_signoff_bench,signoff run signoff/cor_tile.toml --only design,bench -j $(THREADS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
 	$(call ci_step,tile_signoff_early,signoff run signoff/cor_tile.toml --early build/cor_tile/place.def -j $(THREADS) --out build/signoff/cor_tile.early)

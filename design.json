@@ -46,6 +46,7 @@
     "top": "chabahar_cor_tb",
     "files": [
       "tb/models/sram_activity.sv",
+      "tb/models/shadow_activity.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/models/INVx1_ASAP7_75t_R.sv",

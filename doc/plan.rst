@@ -267,9 +267,17 @@ a window that starts an integration or is added to one, and then writes
 each of the 2 x 4 x 32 = 256 addresses of each macro of the active buffer
 exactly once, 13 to 525 cycles after the boundary, and the other buffer
 not at all. The bench counts the macros' writes a readout against this.
-It does not count the shadow clocks, because a counter in the clock
-gate's model made every run about four times slower, past the bench's
-time budget.
+
+A second build of the bench (SHADOW_COUNT, run by the tile's sign-off on
+the workload and on back-to-back readouts) counts the shadow clock pulses
+cycle by cycle against the rows then in a readout: in the bench's sample
+index, row r's pulses fall 6 + r to 521 + r cycles after the boundary.
+Its clock gate model reports each opening and closing of its latch, and
+that one process makes the lag too large for the simulator to inline
+into its tile, which halves its speed. The main bench therefore keeps
+the plain model and does not count shadow clocks. Gate-level runs
+replace the kit's cells with their own logic, so the count runs on the
+RTL only.
 
 Resets and test
 ---------------

@@ -11,6 +11,39 @@ synth = "build/cor_tile/synth.v"
 def = "build/cor_tile/$stage.def"
 gds = "build/cor_tile/final.gds"
 
+# The same bench with the shadow clock count: its clock gate model reports
+# to the count of the lags' shadow clock pulses, which makes every run about
+# twice as slow, so only the workload and the back-to-back readouts run here.
+[[extra_bench]]
+top = "chabahar_cor_tb"
+files = [
+    "rtl/cor_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/core_reset.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/requantizer.sv",
+    "rtl/stream_pipe.sv",
+    "rtl/level_counters.sv",
+    "rtl/integration_ctrl.sv",
+    "rtl/lta_receiver.sv",
+    "rtl/lta.sv",
+    "rtl/axi_slave.sv",
+    "rtl/chabahar_cor.sv",
+    "tb/models/sram_activity.sv",
+    "tb/models/shadow_activity.sv",
+    "tb/models/fakeram_256x64.sv",
+    "tb/models/ICGx1_ASAP7_75t_R.sv",
+    "tb/models/INVx1_ASAP7_75t_R.sv",
+    "tb/models/AO22x1_ASAP7_75t_R.sv",
+    "model/cor_model.sv",
+    "tb/axi_master.sv",
+    "tb/axi_checker.sv",
+    "tb/chabahar_cor_tb.sv",
+]
+defines = ["SHADOW_COUNT"]
+plusargs = ["+test=workload", "+test=dr4_offset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cor_tile.func.sdc"]

@@ -702,6 +702,45 @@ module chabahar_cor_tb;
   bit macros_all = 0;
   bit activity_placed = 0;
 
+`ifdef SHADOW_COUNT
+  // Shadow clocks (the plan, "Power"): each lag's gate pulses in the cycle
+  // of its tile row's dump and in the 16 x LAGS + 3 shift cycles of the
+  // readout after it, row r one cycle after row r - 1, and in no other
+  // cycle. In the bench's sample index the dump reaches row 0 6 cycles
+  // after the boundary. Each cycle's pulses are checked against the rows
+  // in a readout then, so that back-to-back readouts, whose windows
+  // overlap by a few cycles, are counted right too. Only the bench built
+  // with SHADOW_COUNT counts: its clock gate model reports to the count,
+  // which makes the lag too large for the simulator to inline into its
+  // tile and every run about twice as slow.
+  localparam int ROWS = 4;
+  localparam int ROW_GATES = 4 * LAGS;
+  localparam int SHADOW_FIRST = 6;
+  localparam int SHADOW_PULSES = READOUT + 1;
+  localparam int SHADOW_LAST = SHADOW_FIRST + ROWS - 1 + READOUT;
+  longint shadow_pulses = 0;
+  longint pulse_seen = 0;
+  longint pulses_expected = 0;
+  longint pulses_counted = 0;
+  bit shadow_seen = 0;
+
+  // a readout leaves the queue WRITE_LAST cycles after its boundary
+  initial if (SHADOW_LAST > WRITE_LAST) $fatal(1, "shadow clock window ends after the write window");
+
+  // the gates open at a rising edge pass a pulse there
+  always @(posedge clk) shadow_pulses += shadow_activity::open_gates;
+
+  // pulses due at index at from the readouts under way
+  function automatic int shadow_due(int at);
+    int due = 0;
+    foreach (readout_at[i])
+      for (int r = 0; r < ROWS; r++)
+        if (at >= readout_at[i] + SHADOW_FIRST + r && at < readout_at[i] + SHADOW_FIRST + r + SHADOW_PULSES)
+          due += ROW_GATES;
+    return due;
+  endfunction
+`endif
+
   function automatic void activity_fault(string text);
     activity_faults++;
     if (activity_faults <= 12) fail(text);
@@ -764,6 +803,30 @@ module chabahar_cor_tb;
     check = core_live && model != null && rst_n === 1'b1 && now_index() >= 0;
     at = now_index();
 
+`ifdef SHADOW_COUNT
+    // shadow clock pulses, cycle by cycle
+    begin
+      longint pulse_delta;
+      pulse_delta = shadow_pulses - pulse_seen;
+      pulse_seen = shadow_pulses;
+      if (check) begin
+        int due;
+        due = shadow_due(at);
+        pulses_expected += due;
+        pulses_counted += pulse_delta;
+        if (due > 0 && !shadow_seen) begin
+          shadow_seen = 1;
+          if (shadow_activity::gates_seen() != 16 * LAGS)
+            activity_fault($sformatf("%0d of %0d lag shadow clock gates report to the count",
+                                     shadow_activity::gates_seen(), 16 * LAGS));
+        end
+        if (pulse_delta != due)
+          activity_fault($sformatf("%0d shadow clock pulses, not %0d (%0d rows of a readout)",
+                                   pulse_delta, due, due / ROW_GATES));
+      end
+    end
+`endif
+
     // writes only in a written readout's window, and all of them there
     if (check && macros_all) begin
       bit in_window;
@@ -809,6 +872,11 @@ module chabahar_cor_tb;
       writes += sram_activity::macros[m].writes;
       reads += sram_activity::macros[m].reads;
     end
+`ifdef SHADOW_COUNT
+    if (!shadow_seen) fail("no readout came whose shadow clock pulses could be counted");
+    note($sformatf("shadow clocks: %0d pulses counted, %0d due, from %0d lag gates",
+                   pulses_counted, pulses_expected, shadow_activity::gates_seen()));
+`endif
     note($sformatf("SRAM: %0d written readouts with %0d writes to each macro of the active buffer, %0d discarded with none; %0d writes and %0d reads in all",
                    readouts_written, WRITES_PER_MACRO, readouts_discarded, writes, reads));
   endfunction

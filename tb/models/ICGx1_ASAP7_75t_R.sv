@@ -16,4 +16,9 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & open;
 
+`ifdef SHADOW_COUNT
+  // reported to the bench's count of the lags' shadow clock pulses
+  always @(open) shadow_activity::last_moved = shadow_activity::gate_moved($sformatf("%m"), open);
+`endif
+
 endmodule
