@@ -337,6 +337,8 @@ check-markers-selftest:
 # CI: the steps in order, each PASS or FAIL with its time and its log in
 # build/ci, then the count. A failed step does not stop the later ones.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+# the tile's coverage runs its extra bench too (the shadow clock count)
+CI_TILE_ONLY ?= design,bench,coverage
 CI_LOGS := build/ci
 
 define ci_step
@@ -350,7 +352,7 @@ endef
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
 	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
-	$(call ci_step,tile_signoff_bench,signoff run signoff/cor_tile.toml --only design,bench -j $(THREADS) --out build/signoff/cor_tile.function)
+	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(THREADS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
 	$(call ci_step,tile_signoff_early,signoff run signoff/cor_tile.toml --early build/cor_tile/place.def -j $(THREADS) --out build/signoff/cor_tile.early)
