@@ -232,3 +232,62 @@ whether the design changed.
        (e + STROBE always lies after the hold).
      - bench ``+test=dr2`` (strobe at edge 7 inside the hold; result
        starts at 7 + STROBE)
+
+Findings on the closure and the hand-off
+----------------------------------------
+
+These were raised on what had landed, before the closure at one commit
+and the hand-off. Each has a check that runs in ``make signoff`` or CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - case
+     - outcome
+     - resolution
+     - covered by
+   * - H-1
+     - The top's abstract blocked each used layer over the die's
+       bounding box, notch included, so the filter bank could not be
+       placed in the notch and its 136 sample pins could not be reached.
+     - fixed
+     - The top's abstract gives its obstructions as the die's polygon
+       cut into rectangles, with the notch left free; the integration
+       notes give the notch's coordinates.
+     - ``make check-abstract`` (fails on any shape in the notch; seen to
+       fail on the bloated abstract, 20 of 318 shapes) and its self-test
+   * - H-2
+     - The flow's final check left out every router marker at the
+       notch-edge pins, of any type, so a real short there would pass.
+     - fixed
+     - Only Short and Lef58SpacingEndOfLine markers count apart, one of
+       each a notch-edge pin, on that pin's edge, layer and span.
+     - ``make check-markers-selftest`` (a marker of another type, one
+       moved off the edge, a second short and a port off the notch each
+       fail the stage)
+   * - H-3
+     - The top's figures that rest on the SRAM's typical-only view (its
+       timing through the macros, power and drop) were given as if
+       measured at every corner.
+     - fixed
+     - README, run records and integration notes mark them as estimates.
+     - no check; stated where each figure is given
+   * - H-4
+     - Mutant survivors argued equivalent without proof: at the top, a
+       discarded readout written into the active buffer (5); at the tile,
+       a lag's shadow clock gate enabled in every cycle (92, 94, 98, 107,
+       108). Both waste power that the plan means to save.
+     - better tests
+     - The plan states the SRAM traffic and the shadow clocking. The
+       bench counts each macro's writes a readout; a second build of it
+       counts the shadow clock pulses cycle by cycle.
+     - bench (SRAM writes, all runs); the tile's sign-off bench with
+       SHADOW_COUNT (``+test=workload``, ``+test=dr4_offset``); each
+       survivor caught in the mutant runs
+   * - H-5
+     - CI's tool check named the team's tools outside tools/.
+     - fixed
+     - The presence check stands in tools/ and CI calls it.
+     - CI

@@ -15,20 +15,22 @@ run, so that a later run can replace them. The runs quoted:
 ================  ==========================================================
 name              run
 ================  ==========================================================
-top sign-off      whole sign-off of ``chabahar_cor`` at commit 0b22d2f, on
-                  the layout of c4110bc (0b22d2f changed only the bench):
-                  SIGNOFF PASS, 29 checks (build/signoff/chabahar_cor)
-tile sign-off     whole sign-off of ``cor_tile`` at commit 070f96d, on the
-                  layout of 2adeec6: SIGNOFF PASS, 27 checks
-                  (build/signoff/cor_tile-4)
-own checks        ``make check-clock check-flat check-scan`` on the routed
-                  layouts of c4110bc, tiles included
-routed top        build/chabahar_cor/final.def of c4110bc, as judged by
+top sign-off      whole sign-off of ``chabahar_cor`` within ``make signoff``
+                  at commit 2f17a5d, from a clean checkout with an empty
+                  build: SIGNOFF PASS, 29 checks (build/signoff/chabahar_cor)
+tile sign-off     whole sign-off of ``cor_tile`` in the same run: SIGNOFF
+                  PASS, 27 checks (build/signoff/cor_tile)
+own checks        the own checks of the same run (``make check-clock
+                  check-flat check-scan check-handoff`` among them), on the
+                  routed layouts, tiles included
+routed top        build/chabahar_cor/final.def of that run, as judged by
                   the top sign-off
 ================  ==========================================================
 
-All are recorded in runs record "Second review: resets and strobe, and
-the top routed from M2".
+All are recorded in runs record "Closure at one commit and release 1.0".
+No input of the layouts has changed since commit c4110bc (top) and
+2adeec6 (tile), and the two clean builds of that record (commits dbd5ced
+and 2f17a5d) wrote the same DEFs.
 
 Placement beside the filter bank
 --------------------------------
@@ -412,7 +414,7 @@ fast FF     tile to top  317.8   319.9   -2.1    32.9    37.0    -4.1
 ==========  ===========  ======  ======  ======  ======  ======  ======
 
 The figures come from the read-back check of the clean ``make signoff``
-at commit a67bccb. Both sides read the hand-off SDC, whose port budgets
+at commit 2f17a5d. Both sides read the hand-off SDC, whose port budgets
 name one reference register each. The flat check among the own checks
 reads the project's SDC instead, which picks its reference registers in
 the flat design, so its slacks differ (hold top to tile +16.8 ps at FF).

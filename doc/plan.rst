@@ -268,8 +268,9 @@ each of the 2 x 4 x 32 = 256 addresses of each macro of the active buffer
 exactly once, 13 to 525 cycles after the boundary, and the other buffer
 not at all. The bench counts the macros' writes a readout against this.
 
-A second build of the bench (SHADOW_COUNT, run by the tile's sign-off on
-the workload and on back-to-back readouts) counts the shadow clock pulses
+A second build of the bench (SHADOW_COUNT, the tile's extra bench, run on
+the workload and on back-to-back readouts by the tile's coverage and
+mutant checks, and by CI's coverage) counts the shadow clock pulses
 cycle by cycle against the rows then in a readout: in the bench's sample
 index, row r's pulses fall 6 + r to 521 + r cycles after the boundary.
 Its clock gate model reports each opening and closing of its latch, and

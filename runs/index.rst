@@ -91,3 +91,23 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 0
      - 48,773 in the core, 65%
      - Second review: resets and strobe, and the top routed from M2
+   * - closure at one commit, release 1.0
+     - cor_tile
+     - clean make signoff from RTL, hand-off, whole sign-off (SIGNOFF PASS), release run
+     - +9.2 (sign-off, SS)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 0
+     - 0; sign-off drc 0
+     - 1537
+     - Closure at one commit and release 1.0
+   * - closure at one commit, release 1.0
+     - chabahar_cor
+     - clean make signoff from RTL, hand-off, whole sign-off (SIGNOFF PASS), release run
+     - +135.0 (sign-off, SS)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out); sign-off drc 0
+     - 48,773 in the core, 65%
+     - Closure at one commit and release 1.0

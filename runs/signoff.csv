@@ -23,7 +23,7 @@ cor_tile,excepted_endpoints,0
 cor_tile,exceptions,2
 cor_tile,hold_slack_ns,0.008416
 cor_tile,period_ns,0.941
-cor_tile,power_mw,5.51153
+cor_tile,power_mw,5.50568
 cor_tile,setup_slack_ns,0.009154
 cor_tile,synth_cells,8760
 cor_tile,timed_endpoints,8844
