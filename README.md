@@ -25,8 +25,9 @@ release run of each level at the same commit passed too:
     SIGNOFF PASS cor_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS chabahar_cor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after 2f17a5d change only the CI target (599e359) and
-documents; no input of the build or of sign-off. The runs record "Closure
+The commits after 2f17a5d change only the CI target (599e359), documents,
+and runs/signoff.csv, whose one changed row (the tile's power, 5.50568 mW)
+the `--record` run at 2f17a5d wrote and the release runs compared against. The runs record "Closure
 at one commit and release 1.0" keeps the step summary, the reports' last
 lines, the release verdicts and what stayed open. Chip integration takes
 the views that `make handoff` builds; they are described, with the
