@@ -1,7 +1,7 @@
 # chabahar_cor, scan shift mode (ps, fF)
 
 # clocks
-# Both clocks run at 10 MHz for shifting, rising together.
+# Both clocks run at 100 MHz for shifting, rising together.
 create_clock -name core_clk -period 10000 [get_ports clk]
 create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 28 [all_clocks]

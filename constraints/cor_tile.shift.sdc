@@ -1,6 +1,6 @@
 # cor_tile, scan shift mode (ps, fF)
 
-# core clock, slowed to 10 MHz for shifting
+# core clock, slowed to 100 MHz for shifting
 create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -295,7 +295,7 @@ Scan
 gates open; ``test_mode`` takes the resets past their synchronizers.
 Both are static and low in functional mode. In shift mode both are
 high, the tester holds the resets inactive, and both clocks run at
-10 MHz or slower, rising together (constraints/\*.shift.sdc: 10,000 ps,
+100 MHz or slower, rising together (constraints/\*.shift.sdc: 10,000 ps,
 3,500 ps outside on every port). The core signs off ``func`` and
 ``shift`` only.
 
@@ -314,7 +314,7 @@ chain    what                                 clock     flops   south x
 Source: own checks (``make check-scan`` shifted all eight chains through
 the routed netlists, every bit matched). Chain 4 comes out inverted at
 ``scan_out[4]``. No chain mixes the clocks or holds a reset
-synchronizer. The longest chain loads in 8,736 shifts, 874 us at 10 MHz.
+synchronizer. The longest chain loads in 8,736 shifts, 87.4 us at 100 MHz.
 
 Hand-off views
 --------------

@@ -388,8 +388,8 @@ row 3 low.
 Scan
 ----
 
-In shift mode ``scan_en`` is high and both clocks run at 10 MHz or
-slower. Chains 0 to 3 run through the tile columns 0 to 3 (up segment 0
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz (a
+10 ns period) or slower. Chains 0 to 3 run through the tile columns 0 to 3 (up segment 0
 of rows 0 to 3, down segment 1 of rows 3 to 0). Chains 4 to 7 hold the
 top's own registers, chain 7 those on ``axi_clk``. Chain lengths are in
 the implementation plan. In functional mode ``scan_en`` and
