@@ -35,6 +35,8 @@
 # rewritten only when that hash changes.
 
 LEVEL ?= cor_tile
+# the tile's utilization and the top's channels: release 1.1's, or 1.0's
+OUTLINE ?= 1.1
 
 include tools/tools.mk
 include flow/asap7.mk
@@ -43,7 +45,7 @@ BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 OPENROAD := openroad
 
-export LEVEL THREADS PNR_HOOKS PLATFORM_DIR VT_LIST
+export LEVEL OUTLINE THREADS PNR_HOOKS PLATFORM_DIR VT_LIST
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 
@@ -156,7 +158,7 @@ build/%_slow.lib: FORCE
 # floorplan and placement
 $(BUILD)/floorplan.key: $(BUILD)/constraints.key $(BLOCK_LIBS) FORCE
 	@test -f flow/$(LEVEL).pins.tcl || { echo "$(LEVEL): no floorplan for this level yet"; exit 1; }
-	$(call key,$< $(BLOCK_LIBS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(wildcard flow/$(LEVEL).*.tcl))
+	$(call key,$< $(BLOCK_LIBS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(wildcard flow/$(LEVEL).*.tcl),outline $(OUTLINE))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key | $(BUILD)/synth.v $(BUILD)/constraints.done
 	$(call run,floorplan,$(PNR) flow/floorplan.tcl)

@@ -74,6 +74,12 @@ foreach inst [$block getInsts] {
 set origin_step 0.432
 set row_step 2.16
 
+# channels widened to whole strap pitches in the column pitch
+if {$CHANNEL_STRAP_PITCH ne ""} {
+    set CHANNEL [expr {[snap [expr {$tile_width + $CHANNEL}] $CHANNEL_STRAP_PITCH ceil] - $tile_width}]
+    set CLOCK_SITE $CHANNEL
+}
+
 # x: spine, west ring, array
 set pitch_x [expr {$tile_width + $CHANNEL}]
 set pitch_y [expr {$tile_height + $CHANNEL}]

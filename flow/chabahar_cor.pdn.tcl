@@ -20,15 +20,81 @@ set bump_step [expr {$BUMP_PITCH / 2}]
 set bump_x [expr {fmod([$outline xMax] / double($dbu), $bump_step) / 2 + $bump_step / 2}]
 set bump_y [expr {fmod([$outline yMax] / double($dbu), $bump_step) / 2 + $bump_step / 2}]
 set core_x [expr {[$core_box xMin] / double($dbu)}]
+
+# Supply straps keep NOTCH_SUPPLY_CLEARANCE from the notch's edges, which
+# the router takes for an obstruction and the filter bank's metal may meet.
+# The bump grid moves off the die's centre by the least half micron that
+# keeps every M9 strap clear of the notch's east edge and every M8 strap of
+# its north edge. The M7 straps start 1.7 um east of the notch, because an
+# M8 strap is drawn on to the outer edge of the last M7 strap that it meets:
+# with the M7 straps of 1.0's pitch and offset, one beside the notch drew
+# an M8 strap to 0.57 um from its edge.
+proc clear_of_edge {origin edge} {
+    set step [expr {$::BUMP_PITCH / 2}]
+    set half [expr {$::MESH_WIDTH / 2 + $::NOTCH_SUPPLY_CLEARANCE}]
+    for {set bus [expr {int(floor(($edge - $origin) / $step)) - 1}]} {$bus <= int(ceil(($edge - $origin) / $step)) + 1} {incr bus} {
+        for {set strap 0} {$strap < $::MESH_STRAPS} {incr strap} {
+            set centre [expr {$origin + $bus * $step + ($strap - ($::MESH_STRAPS - 1) / 2.0) * $::MESH_STEP}]
+            if {abs($centre - $edge) < $half} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+foreach {axis edge} [list x $notch_width y $notch_height] {
+    if {$NOTCH_SUPPLY_CLEARANCE eq ""} break
+    set origin [set bump_$axis]
+    foreach shift {0 0.5 -0.5 1.0 -1.0 1.5 -1.5 2.0 -2.0 2.5 -2.5 3.0 -3.0 3.5 -3.5 4.0 -4.0 4.5 -4.5 5.0 -5.0 5.5 -5.5 6.0 -6.0} {
+        if {[clear_of_edge [expr {$origin + $shift}] $edge]} break
+    }
+    if {![clear_of_edge [expr {$origin + $shift}] $edge]} {
+        stop "no place for the bump grid's $axis origin near $origin clear of the notch"
+    }
+    set bump_$axis [expr {$origin + $shift}]
+    puts [format "bump grid %s origin %.3f um (%+.1f from the centred grid)" $axis [set bump_$axis] $shift]
+}
 set core_y [expr {[$core_box yMin] / double($dbu)}]
+
+# With the column pitch a whole number of M5 pitches, each M5 pair goes
+# midway between the pin fields of two columns, so that no pair crosses a
+# hop between rows.
+set m5_offset 1.5
+if {$CHANNEL_STRAP_PITCH ne ""} {
+    set tile [$block findInst u_tile_0_0]
+    set fields {}
+    foreach mterm [[$tile getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M5"} {
+                    lappend fields [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+                }
+            }
+        }
+    }
+    set field_low [tcl::mathfunc::min {*}$fields]
+    set field_high [tcl::mathfunc::max {*}$fields]
+    if {$field_high - $field_low > $CHANNEL_STRAP_PITCH - 1.0} {
+        stop "the tiles' M5 pin field is [format %.3f [expr {$field_high - $field_low}]] um wide, no room for a strap pair"
+    }
+    lassign [$tile getLocation] tile_x
+    set pair_middle [expr {$tile_x / double($dbu) + ($field_high + $field_low + $CHANNEL_STRAP_PITCH) / 2}]
+    set m5_offset [expr {fmod($pair_middle - 0.156 - $core_x, $CHANNEL_STRAP_PITCH)}]
+}
+puts [format "M5 straps at %.3f um from the core's west edge, every 5.4 um" $m5_offset]
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $M6_WIDTH -spacing 0.096 -pitch $M6_PITCH -offset 1.5
+set m7_offset 3.0
+if {$NOTCH_SUPPLY_CLEARANCE ne ""} {
+    set m7_offset [expr {fmod($notch_width + $NOTCH_SUPPLY_CLEARANCE + 0.7 - $core_x, $M7_PITCH)}]
+}
 add_pdn_stripe -grid top -layer M7 -width $M7_WIDTH -spacing [expr {$M7_PITCH / 2 - $M7_WIDTH}] \
-    -pitch $M7_PITCH -offset 3.0
+    -pitch $M7_PITCH -offset $m7_offset
 # Each bump row and column gets a bus of MESH_STRAPS straps, since a strap
 # on M8 or M9 may be no wider than 2 um.
 foreach {layer origin} [list M8 [expr {$bump_y - $core_y}] M9 [expr {$bump_x - $core_x}]] {

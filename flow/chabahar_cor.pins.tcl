@@ -147,19 +147,26 @@ set free 0.0
 foreach stretch $stretches {
     set free [expr {$free + [lindex $stretch 1] - [lindex $stretch 0]}]
 }
-# whole pairs of M5 tracks apart
+# Pins stand whole pairs of M5 tracks apart, the widest step at which the
+# middle stretch holds what the east one leaves of AXI. The stretches round
+# their room down each, so the even share of the edge may not fit.
 set south_step [expr {floor($free / $count / 0.096) * 0.096}]
-set places [lmap stretch $stretches {
-    expr {int(floor(([lindex $stretch 1] - [lindex $stretch 0]) / $south_step))}
-}]
-set east_axi [expr {[lindex $places 2] - [llength $east_end]}]
+while 1 {
+    set places [lmap stretch $stretches {
+        expr {int(floor(([lindex $stretch 1] - [lindex $stretch 0]) / $south_step))}
+    }]
+    set east_axi [expr {min([llength $axi], [lindex $places 2] - [llength $east_end])}]
+    set middle [expr {[llength $middle_pins] + [llength $axi] - $east_axi + [llength $middle_end]}]
+    if {$middle <= [lindex $places 1] || $south_step <= 0.192} break
+    set south_step [expr {$south_step - 0.096}]
+}
 set rows [list $west_pins \
     [concat $middle_pins [lrange $axi 0 end-$east_axi] $middle_end] \
     [concat [lrange $axi end-[expr {$east_axi - 1}] end] $east_end]]
 set index 0
 foreach names $rows stretch $stretches room $places {
     if {$south_step < 0.192 || [llength $names] > $room} {
-        stop "[llength $names] pins for [format %.1f um [expr {[lindex $stretch 1] - [lindex $stretch 0]}]] of the south edge"
+        stop "[llength $names] pins for [format {%.1f um} [expr {[lindex $stretch 1] - [lindex $stretch 0]}]] of the south edge"
     }
     set start [expr {([lindex $stretch 0] + [lindex $stretch 1]) / 2 - ([llength $names] - 1) * $south_step / 2}]
     foreach name $names {

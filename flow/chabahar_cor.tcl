@@ -15,19 +15,43 @@ set SRAM_MASTER fakeram_256x64
 # same margin as the tile's, so that the rows keep the kit's track and rail
 # phases
 set CORE_MARGIN 1.08
-# Channels between the tiles and the ring around the array are exactly one
-# clock buffer site wide.
-set CHANNEL 10.0
-set CLOCK_SITE 10.0
+# Outline, by make's OUTLINE. Channels between the tiles and the ring around
+# the array are exactly one clock buffer site wide, and at least CHANNEL. In
+# 1.1 the column pitch is then rounded up to whole pitches of the top's M5
+# straps, which sit at the same place in every channel and clear of the
+# tiles' pin fields: at 6 um they crossed the pin field of some columns,
+# and the router took the hops round them into the tiles' edges. The strip's
+# height is taken from the standard cells' area at STRIP_UTILIZATION, and is
+# never less than an SRAM with its halos. In 1.1's narrower die the cells set
+# it, and the hold buffers of the port paths need room near the pins: at 45%
+# and more the hold repair found the rows there packed and left misses of
+# 50 to 60 ps. The band over the notch keeps the notch at about a seventh of
+# the height. The supply straps keep clear of the notch's edges.
+switch -- $::env(OUTLINE) {
+    1.1 {
+        set CHANNEL 6.0
+        set CHANNEL_STRAP_PITCH 5.4
+        set STRIP_UTILIZATION 0.40
+        set BAND_HEIGHT 16.2
+        set NOTCH_SUPPLY_CLEARANCE 1.0
+    }
+    1.0 {
+        set CHANNEL 10.0
+        set CHANNEL_STRAP_PITCH {}
+        set STRIP_UTILIZATION 0.60
+        set BAND_HEIGHT 5.4
+        set NOTCH_SUPPLY_CLEARANCE {}
+    }
+    default {
+        error "no outline $::env(OUTLINE): 1.1 or 1.0"
+    }
+}
+set CLOCK_SITE $CHANNEL
 set SPINE_WIDTH 5.4
 # the thin row of cells above row 3, and its gap to the tiles' north pins
 set TOP_ROW_HEIGHT 2.16
 set TOP_ROW_GAP 1.08
-# The strip's height is taken from the standard cells' area at this
-# utilization, and is never less than an SRAM with its halos.
-set STRIP_UTILIZATION 0.60
 set NOTCH_WIDTH_SHARE 0.25
-set BAND_HEIGHT 5.4
 # room between the notch and the first SRAM for the Y input registers
 set Y_INPUT_WIDTH 5.4
 set SRAM_HALO 2.16

@@ -4,8 +4,21 @@ set DESIGN_NAME cor_tile
 
 # floorplan
 # The core is sized in the floorplan stage from the netlist's cell area plus
-# the growth of the scan swap, at this utilization, as a near square.
-set CORE_UTILIZATION 0.60
+# the growth of the scan swap, at this utilization, as a near square. Make's
+# OUTLINE picks release 1.1's dense tile or release 1.0's.
+switch -- $::env(OUTLINE) {
+    1.1 {
+        set CORE_UTILIZATION 0.75
+        set PLACE_DENSITY 0.85
+    }
+    1.0 {
+        set CORE_UTILIZATION 0.60
+        set PLACE_DENSITY 0.70
+    }
+    default {
+        error "no outline $::env(OUTLINE): 1.1 or 1.0"
+    }
+}
 set CORE_ASPECT_RATIO 1.0
 # four rows and twenty sites on every side, so that the rows keep the kit's
 # track and rail phases
@@ -19,7 +32,6 @@ set MAX_ROUTING_LAYER M5
 set SCAN_ENABLE scan_en
 
 # place
-set PLACE_DENSITY 0.70
 # segments: {scan-in port, scan-out port, direction of flow}
 set SCAN_SEGMENTS {
     {scan_in[0] scan_out[0] north}

@@ -337,9 +337,12 @@ proc check_scan {synchronizers} {
 proc check_cor_tile {} {
     lassign [box_um [$::block getDieArea]] - - width height
 
-    # utilization at the floorplan, as the flow sizes it, and after placement
-    if {$::CORE_UTILIZATION > 0.60} {
-        miss "floorplan utilization is set to [format %.0f%% [expr {100 * $::CORE_UTILIZATION}]], planned 60%"
+    # utilization at the floorplan, as the flow sizes it, and after placement:
+    # the plan's figures for each outline
+    lassign [dict get {1.1 {0.75 0.80} 1.0 {0.60 0.65}} $::env(OUTLINE)] planned bound
+    if {abs($::CORE_UTILIZATION - $planned) > 0.0005} {
+        miss [format "floorplan utilization is set to %.0f%%, planned %.0f%%" \
+            [expr {100 * $::CORE_UTILIZATION}] [expr {100 * $planned}]]
     }
     set cells 0.0
     foreach inst [$::block getInsts] {
@@ -350,8 +353,9 @@ proc check_cor_tile {} {
     set utilization [expr {$cells / (($cx1 - $cx0) * ($cy1 - $cy0))}]
     puts [format "utilization %.1f%% after placement (cells %.1f um2), %.0f%% set for the floorplan" \
         [expr {100 * $utilization}] $cells [expr {100 * $::CORE_UTILIZATION}]]
-    if {$utilization > 0.65} {
-        miss [format "utilization after placement is %.1f%%, planned at most 65%%" [expr {100 * $utilization}]]
+    if {$utilization > $bound} {
+        miss [format "utilization after placement is %.1f%%, planned at most %.0f%%" \
+            [expr {100 * $utilization}] [expr {100 * $bound}]]
     }
 
     set aspect [expr {$width / $height}]
@@ -580,16 +584,17 @@ proc check_chabahar_cor {} {
         }
     }
 
-    # Reserved clock buffer sites: exclusive regions of 10 x 10 um, legal
-    # when a row runs through them and no hard blockage covers them
+    # Reserved clock buffer sites: exclusive regions one channel square,
+    # legal when a row runs through them and no hard blockage covers them
     set sites {}
     foreach region [$::block getRegions] {
         if {[$region getRegionType] ne "EXCLUSIVE"} continue
         foreach boundary [$region getBoundaries] {
             set box [box_um $boundary]
             lassign $box x0 y0 x1 y1
-            if {abs($x1 - $x0 - 10) > 0.0005 || abs($y1 - $y0 - 10) > 0.0005} {
-                miss [format "clock site %s is %.3f x %.3f um, planned 10 x 10 um" [$region getName] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            if {abs($x1 - $x0 - $channel) > 0.0005 || abs($y1 - $y0 - $channel) > 0.0005} {
+                miss [format "clock site %s is %.3f x %.3f um, planned the channel's %.3f um square" \
+                    [$region getName] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $channel]
             }
             set rows 0
             foreach row [$::block getRows] {

@@ -2,14 +2,15 @@
 # SLVT share of all standard cells of the chip's core, the tile counted once
 # for each of its instances, and the tile's utilization.
 import argparse
+import os
 import re
 import sys
 
 from layout_files import ParseError, read_def, read_lef
 
 SLVT_LIMIT = 0.28
-TILE_START = 0.60
-TILE_LIMIT = 0.65
+# the tile's utilization at the floorplan and its bound, by outline
+TILE_UTILIZATION = {"1.1": (0.75, 0.80), "1.0": (0.60, 0.65)}
 
 # Fill, decaps and taps hold no logic, so they are left out of the share. Taps
 # count in the utilization, as in the floorplan check.
@@ -60,7 +61,12 @@ def main():
     parser.add_argument("lefs", nargs="+", help="the kit's cell LEFs")
     parser.add_argument("--tiles", type=int, default=16)
     parser.add_argument("--macros", default="cor_tile,fakeram_256x64")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE"))
     args = parser.parse_args()
+    if args.outline not in TILE_UTILIZATION:
+        print(f"FAIL check-slvt: no outline {args.outline}, known {', '.join(TILE_UTILIZATION)}")
+        return 1
+    tile_start, tile_limit = TILE_UTILIZATION[args.outline]
 
     try:
         tile = read_def(args.tile_def)
@@ -112,9 +118,9 @@ def main():
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in tile["components"].values()
                if not SPACE.match(master))
     utilization = area / tile_core
-    fits = "PASS" if utilization <= TILE_LIMIT else "FAIL"
+    fits = "PASS" if utilization <= tile_limit else "FAIL"
     print(f"{fits} tile utilization: {utilization:.1%} ({area:.1f} of {tile_core:.1f} um2), "
-          f"{TILE_START:.0%} at the floorplan, limit {TILE_LIMIT:.0%}")
+          f"{tile_start:.0%} at the floorplan, limit {tile_limit:.0%} (outline {args.outline})")
     return 0 if verdict == "PASS" and fits == "PASS" else 1
 
 
