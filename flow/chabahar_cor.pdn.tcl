@@ -21,44 +21,55 @@ set bump_x [expr {fmod([$outline xMax] / double($dbu), $bump_step) / 2 + $bump_s
 set bump_y [expr {fmod([$outline yMax] / double($dbu), $bump_step) / 2 + $bump_step / 2}]
 set core_x [expr {[$core_box xMin] / double($dbu)}]
 
-# Supply straps keep NOTCH_SUPPLY_CLEARANCE from the notch's edges, which
-# the router takes for an obstruction and the filter bank's metal may meet.
-# The bump grid moves off the die's centre by the least half micron that
-# keeps every M9 strap clear of the notch's east edge and every M8 strap of
-# its north edge. The M7 straps start 1.7 um east of the notch, because an
-# M8 strap is drawn on to the outer edge of the last M7 strap that it meets:
-# with the M7 straps of 1.0's pitch and offset, one beside the notch drew
-# an M8 strap to 0.57 um from its edge.
-proc clear_of_edge {origin edge} {
+# Supply straps and bump pads keep NOTCH_SUPPLY_CLEARANCE from the notch's
+# edges, which the router takes for an obstruction and the filter bank's
+# metal may meet. A bus of M8 or M9 straps, with the pad of its bumps, must
+# lie wholly on one side of a notch edge and wholly inside the die: the bump
+# grid moves off the die's centre by the least half micron that does so. A
+# bump 2 um above the notch otherwise had its pad over the filter bank. The
+# M7 straps start 1.7 um east of the notch, because an M8 strap is drawn on
+# to the outer edge of the last M7 strap that it meets: with the M7 straps
+# of 1.0's pitch and offset, one beside the notch drew an M8 strap to
+# 0.57 um from its edge.
+proc clear_of_edges {origin notch far} {
     set step [expr {$::BUMP_PITCH / 2}]
-    set half [expr {$::MESH_WIDTH / 2 + $::NOTCH_SUPPLY_CLEARANCE}]
-    for {set bus [expr {int(floor(($edge - $origin) / $step)) - 1}]} {$bus <= int(ceil(($edge - $origin) / $step)) + 1} {incr bus} {
-        for {set strap 0} {$strap < $::MESH_STRAPS} {incr strap} {
-            set centre [expr {$origin + $bus * $step + ($strap - ($::MESH_STRAPS - 1) / 2.0) * $::MESH_STEP}]
-            if {abs($centre - $edge) < $half} {
-                return 0
-            }
+    set reach [expr {($::MESH_STRAPS - 1) / 2.0 * $::MESH_STEP + $::MESH_WIDTH / 2 + $::NOTCH_SUPPLY_CLEARANCE}]
+    for {set centre [expr {$origin - ceil($origin / $step) * $step}]} {$centre < $far + $step} {set centre [expr {$centre + $step}]} {
+        if {abs($centre - $notch) < $reach} {
+            return 0
+        }
+        if {$centre >= 0 && $centre < $reach || $centre <= $far && $centre > $far - $reach} {
+            return 0
         }
     }
     return 1
 }
-foreach {axis edge} [list x $notch_width y $notch_height] {
+set shifts [list 0]
+for {set half 1} {$half <= $bump_step * 2} {incr half} {
+    lappend shifts [expr {$half / 2.0}] [expr {-$half / 2.0}]
+}
+foreach {axis notch far} [list x $notch_width [expr {[$outline xMax] / double($dbu)}] \
+    y $notch_height [expr {[$outline yMax] / double($dbu)}]] {
     if {$NOTCH_SUPPLY_CLEARANCE eq ""} break
     set origin [set bump_$axis]
-    foreach shift {0 0.5 -0.5 1.0 -1.0 1.5 -1.5 2.0 -2.0 2.5 -2.5 3.0 -3.0 3.5 -3.5 4.0 -4.0 4.5 -4.5 5.0 -5.0 5.5 -5.5 6.0 -6.0} {
-        if {[clear_of_edge [expr {$origin + $shift}] $edge]} break
+    set found 0
+    foreach shift $shifts {
+        if {[clear_of_edges [expr {$origin + $shift}] $notch $far]} {
+            set found 1
+            break
+        }
     }
-    if {![clear_of_edge [expr {$origin + $shift}] $edge]} {
-        stop "no place for the bump grid's $axis origin near $origin clear of the notch"
+    if {!$found} {
+        stop "no place for the bump grid's $axis origin near $origin clear of the notch and the die's edges"
     }
     set bump_$axis [expr {$origin + $shift}]
     puts [format "bump grid %s origin %.3f um (%+.1f from the centred grid)" $axis [set bump_$axis] $shift]
 }
 set core_y [expr {[$core_box yMin] / double($dbu)}]
 
-# With the column pitch a whole number of M5 pitches, each M5 pair goes
-# midway between the pin fields of two columns, so that no pair crosses a
-# hop between rows.
+# With the column pitch a whole number of M5 pitches, each M5 pair is
+# centred in the part of its pitch that the tiles' pin field leaves free,
+# so that no pair crosses a hop between rows.
 set m5_offset 1.5
 if {$CHANNEL_STRAP_PITCH ne ""} {
     set tile [$block findInst u_tile_0_0]

@@ -128,8 +128,13 @@ set CLOCK_MAX_SKEW 30
 # neighbours take from hold, and padding on top of that put hold buffers on
 # the long AXI read paths, which then missed setup.
 set HOLD_MARGIN 0
-# SRAM clocks lead the strip's registers by this much at the slow corner, ps
-set SRAM_CLOCK_LEAD 100
+# SRAM clocks lead the strip's registers by this much at the slow corner, ps.
+# The skew budget across the hierarchy counts the SRAMs' clock pins, and
+# each SRAM takes the tree's net nearest the target, up to a buffer's delay
+# off it. In 1.1's strip the registers spread over 34 ps at SS, and a lead
+# of 100 ps from their mean put an SRAM 112 ps before the latest of them,
+# a lead of 75 ps 106 ps.
+set SRAM_CLOCK_LEAD [expr {$::env(OUTLINE) eq "1.0" ? 100 : 50}]
 
 # route
 # Detailed routing starts only from global routes whose worst slacks are
@@ -145,6 +150,10 @@ foreach vt $VT_LIST {
 
 # final
 set ECO_SETUP_MARGIN 0
+# Hold that the ECO keeps in hand, in ps. 1.1's first routed top signed off
+# +6.6 ps of hold at FF (a scan hop in the level counters), less than 1.0's
+# +7.5 ps.
+set ECO_HOLD_MARGIN [expr {$::env(OUTLINE) eq "1.0" ? $HOLD_MARGIN : 6}]
 # scan_en is held constant in both modes, so the timer leaves its tree's
 # slews unjudged; sign-off found 13 pins of it over the limit at SS
 set ECO_FREE_CASES {scan_en 0}

@@ -47,7 +47,7 @@ if {$setup < $ECO_SETUP_MARGIN || $hold < 0 || [llength $free_cases]} {
         set_case_analysis $value [get_ports $port]
     }
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-    repair_timing -hold -hold_margin $HOLD_MARGIN
+    repair_timing -hold -hold_margin [expr {[info exists ECO_HOLD_MARGIN] ? $ECO_HOLD_MARGIN : $HOLD_MARGIN}]
     detailed_placement
     check_placement -verbose
 

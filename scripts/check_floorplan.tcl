@@ -656,6 +656,53 @@ proc check_chabahar_cor {} {
     }
     puts "clock sites [llength $sites], for [llength $crossings] channel crossings and mouths"
 
+    # The top's M5 supply straps stay 0.2 um clear of the tiles' M5 pin
+    # fields across the array, where the hops between rows run: a strap
+    # there sends the hops round it into the tiles' edges.
+    set field {}
+    foreach mterm [$tile_master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M5"} {
+                    lappend field [um [$box xMin]] [um [$box xMax]]
+                }
+            }
+        }
+    }
+    set field_low [expr {[tcl::mathfunc::min {*}$field] - 0.2}]
+    set field_high [expr {[tcl::mathfunc::max {*}$field] + 0.2}]
+    set crossing_straps {}
+    foreach name {VDD VSS} {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            miss "no $name net to check the M5 straps"
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                lassign [box_um $box] x0 y0 x1 y1
+                if {$y1 <= $array_y - $channel || $y0 >= $array_north + $channel} continue
+                for {set column 0} {$column < 4} {incr column} {
+                    set tile_x [lindex [dict get $tiles 0 $column] 0]
+                    if {$x1 > $tile_x + $field_low && $x0 < $tile_x + $field_high} {
+                        lappend crossing_straps [format "%s at x %.3f, y %.3f to %.3f (column %d)" $name $x0 $y0 $y1 $column]
+                    }
+                }
+            }
+        }
+    }
+    # Release 1.0's 10 um channels were planned without this rule, and some
+    # of its straps cross a pin field.
+    if {$::CHANNEL_STRAP_PITCH eq ""} {
+        puts "M5 straps across the pin fields: [llength $crossing_straps], no target for outline $::env(OUTLINE)"
+    } elseif {[llength $crossing_straps]} {
+        miss "M5 supply straps across the tiles' pin fields: [llength $crossing_straps], first [lindex $crossing_straps 0]"
+    } else {
+        puts [format "M5 straps clear of the pin fields (%.3f to %.3f um in a tile)" $field_low $field_high]
+    }
+
     # A tile clock pin fed from the strip without a buffer in the array would
     # see about 100 ps of slew through 200 um of M7, against the kit's 60 ps.
     # Wire slew grows with the square of the length, so a site within 100 um

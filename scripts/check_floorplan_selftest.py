@@ -64,6 +64,25 @@ def cell_into_channel(text):
     return text[:match.start()] + f"{match.group(1)}{x} {y}{match.group(3)}" + text[match.end():], match.group(2)
 
 
+def strap_into_pin_field(text):
+    """Moves the first of VDD's vertical M5 straps that crosses the array's
+    south ring onto the middle of column 1's pin field."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    tile = re.search(r"^    - u_tile_0_1 cor_tile \+ \w+ \( (\d+) (\d+) \)", text, re.M)
+    tile_x, tile_y = int(tile.group(1)), int(tile.group(2))
+    start = text.index("\n    - VDD ", text.index("\nSPECIALNETS"))
+    pattern = re.compile(r"(NEW|ROUTED) M5 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+) \)")
+    for match in pattern.finditer(text, start):
+        low, high = sorted((int(match.group(4)), int(match.group(6))))
+        if match.group(5) in ("*", match.group(3)) and low < tile_y < high:
+            break
+    else:
+        raise ValueError("no vertical M5 strap of VDD across the array's south edge")
+    x = tile_x + int(23.4 * units)
+    moved = f"{match.group(1)} M5 {match.group(2)} + SHAPE STRIPE ( {x} {match.group(4)} ) ( {x} {match.group(6)} )"
+    return text[:match.start()] + moved + text[match.end():]
+
+
 def open_scan_input(text):
     """Takes the SI pin of one scan flop off its net."""
     nets = text.index("\nNETS ")
@@ -106,6 +125,8 @@ def main():
          re.escape("MISS: chain scan_in[7] ends on the first stage of a reset synchronizer, u_axi_reset.stage_1")),
         ("cell_in_channel", "chabahar_cor", strayed,
          re.escape("MISS: cells in the channels outside the clock sites: 1, first ") + ".*" + re.escape(cell)),
+        ("strap_in_pin_field", "chabahar_cor", strap_into_pin_field(top),
+         re.escape("MISS: M5 supply straps across the tiles' pin fields: 1, first VDD at x ") + r".*\(column 1\)"),
     ]
 
     clean = {}
