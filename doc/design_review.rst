@@ -291,3 +291,119 @@ and the hand-off. Each has a check that runs in ``make signoff`` or CI.
      - fixed
      - The presence check stands in tools/ and CI calls it.
      - CI
+   * - H-6
+     - The shift clock was given as 10 MHz in the comments of both shift
+       constraints and in the scan sections of the interface
+       specification and the integration notes (874 us to load the longest
+       chain). The constraints time shift at a 10,000 ps period, which is
+       100 MHz, so a test engineer would shift ten times slower than the
+       design allows.
+     - fixed
+     - The text says 100 MHz, and the longest chain loads in 87.4 us. No
+       constraint changed.
+     - sign-off's timing of the shift mode at 10,000 ps (``shift`` mode at
+       every corner)
+
+Review of the denser outline (release 1.1)
+------------------------------------------
+
+The changed plan (the tile at 75%, channels of 7.776 um, the strip sized
+by its cells, the supply straps and bumps kept clear of the notch) was
+given with the requirements alone to a reviewer who had not seen the
+design. The reviewer worked the cases below through it and recomputed the
+outline tables, and every figure of those tables was found to follow from
+the stated rules. Findings R3-2, R3-5 and R3-7 were answered without a
+change to the design, with the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - case
+     - outcome
+     - resolution
+     - covered by
+   * - R3-1
+     - The plan put each M5 supply pair "midway between the pin fields of
+       neighbouring columns". Read that way, the pair half way across the
+       27 um between two fields repeats every 5.4 um and lands at 23.4 um
+       in every tile, in the middle of the pin field (21.36 to 25.51 um).
+     - fixed (text)
+     - The flow centres each pair in the 1.25 um of its pitch that the
+       field leaves free (centres at 26.136 um from a tile's west edge,
+       less whole pitches), 0.47 um clear of the field. The plan now says
+       so. Release 1.0's layout has 30 strap pieces across pin fields,
+       which routed clean in its 10 um channels.
+     - ``make check-floorplan`` on the top (fails on any M5 supply strap
+       within 0.2 um of a pin field across the array; its self-test moves
+       one strap into column 1's field); the top's routing
+   * - R3-2
+     - The row pitch (54.486 um) is no multiple of the 2.16 um row grid or
+       the M4 track pitch, so the X pins of rows 1 to 3 stand 6 to 18 nm
+       off the top's M4 tracks. Channels of 7.29 um between rows would
+       give a 54.0 um row pitch.
+     - no change
+     - Release 1.0's row pitch (61.84 um) was off the grid in the same way.
+       The top's track script gives each pair of partner pins a track of
+       its own, so the hops run straight. Equal channels are kept.
+     - ``make check-pairs`` (264 of 264 pairs at 0 dbu); the top's
+       routing
+   * - R3-3
+     - With the bump grid centred, a VSS bump stood at (47.78, 40.23) um,
+       2.2 um above the notch, so its 14 um pad reached over the filter
+       bank.
+     - fixed
+     - The grid moves by the least half micron that keeps every bus of
+       straps, with its pads, 1 um clear of the notch's edges and inside
+       the die (9.0 um in x, 6.5 um in y). The floorplan stage stops if
+       no such place exists.
+     - the top's floorplan run (prints the grid's origin); sign-off's
+       ``ir`` on the bumps so placed
+   * - R3-4
+     - The drop was said to be judged at the SRAM slots, at about
+       2.5 W/mm2. The same tile on 2,159 um2 draws about that much too.
+     - fixed (text)
+     - The plan states the tiles' power density and that sign-off's drop
+       analysis covers the whole die, each tile at its own power.
+     - the top's sign-off ``ir``
+   * - R3-5
+     - The notch pin pitches (0.770 and 0.504 um) are no whole number of
+       tracks.
+     - no change
+     - The pitch spreads the pins. The pin placer snaps each one to a
+       track, and the integration notes give the placed coordinates read
+       from the routed top.
+     - ``make check-floorplan`` (pin sides and layers); the top's routing
+   * - R3-6
+     - The requirements start the tiles at 60% utilization, and 1.1's
+       default outline floorplans them at 75%.
+     - clarified
+     - Release 1.0 started at 60%. The plan derives the 75% of release
+       1.1 from the routed 1.0 tile, and 1.0's outline still builds with
+       ``OUTLINE=1.0``.
+     - ``make check-floorplan`` (the plan's utilization for each outline)
+   * - R3-7
+     - In 1.0's outline the rings around the array are 10.368 um (west)
+       and 10.80 um (south), over 10 um.
+     - no change
+     - The requirement bounds the channels between the tiles, which the
+       floorplan check holds to 10 um. The rings come from rounding to
+       the origin grids. In 1.1 they are 7.776 and 9.45 um.
+     - ``make check-floorplan``
+   * - R3-8
+     - Figures in the plan: the tiles take 82.7% of the 1.1 width (not
+       84%), the 1.1 core is 1,963 um2 in whole sites and rows (not
+       1,962), and the pin field's centre (23.44 um) is near the middle of
+       the edge, not in it.
+     - fixed (text)
+     - The plan's figures are corrected.
+     - no check; recomputed by the reviewer
+   * - R3-9
+     - Chains 4 to 7 hold 4,367 scan flops, but the plan gave the top
+       4,303 flops.
+     - fixed (text)
+     - 4,303 was the first synthesis's count. The plan now also gives the
+       routed top's 4,373 flops (4,367 scan flops and six synchronizer
+       flops).
+     - ``make check-scan`` (chain lengths)

@@ -66,17 +66,28 @@ keep only bits [15:1] (every product of two odd levels is even) and the
 products are a small table feeding one adder each. LAGS is therefore
 kept at 32, the largest that the architecture accepts, and the planned
 tile size is corrected to about 9,000 cells. Nothing was added to reach a
-size. The top's own logic is 14,263 cells (4,303 flops), against the
-planned 12,000.
+size. The top's own logic was 14,263 cells (4,303 flops) at the first
+synthesis, against the planned 12,000. After the later RTL changes the
+routed top holds 4,373 flops: the 4,367 scan flops of chains 4 to 7 and
+six reset synchronizer flops.
 
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-The tile is sized for 60% utilization of its cell area after the scan
-swap (1,472 um2), in a near-square core: 51.570 x 51.840 um with a
-1.08 um margin (184 rows of 915 sites). Its pins sit in the middle of
-each edge, each at exactly the same offset as its partner on the
-opposite edge, so every hop is a straight wire across a channel:
+The tile is sized for 75% utilization of its cell area after the scan
+swap (1,472 um2), in a near-square core: 44.064 x 44.550 um with a
+1.08 um margin (165 rows of 816 sites). Release 1.0 placed it at 60%
+(49.410 x 49.680 um), which the requirements gave as the starting point.
+The routed 1.0 tile used only 13% of the global router's capacity on M2 to
+M5 (M5 under 3%), its tightest area was 63% of what detailed routing can
+fill, and its worst setup path was an accumulator's carry chain inside one
+lag, not a wire. So the density was raised until the paths said stop. The
+tile routed clean at 70%, 75%, 80% and 85%, with setup slack at the
+router's final timing of +7.3, +24.9, +11.1 and +6.6 ps at SS. From 80%
+the slack fell below the +9.2 ps that 1.0 signed off with, so 75% is
+kept. Its pins sit near the middle of each edge, each at exactly the same
+offset as its partner on the opposite edge, so every hop is a straight
+wire across a channel:
 
 =======  =========================================  =====  =======
 edge     pins                                       layer  count
@@ -89,6 +100,10 @@ north    y_out, ctl_out, chain_in, scan_out[0],     M5     17
          scan_in[1]
 =======  =========================================  =====  =======
 
+The south and north pins take 4.15 um of the 46.2 um edge (x = 21.36 to
+25.51 um), the west and east pins 0.77 um, so the shorter edges leave
+them the same room as before.
+
 The tile routes on M1 to M5. Its supply is M1 and M2 rails with M5
 straps, which are also its supply pins. Nothing of the tile lies above
 M5, so the top can cross it on M6 and M7.
@@ -96,38 +111,109 @@ M5, so the top can cross it on M6 and M7.
 Outline goals
 ~~~~~~~~~~~~~
 
-The outlines were fixed at the RTL freeze and are held as goals on the
-die area at each level. Both are recomputed from the figures of this
-plan as follows (ASAP7 rows are 0.270 um high, sites 0.054 um wide).
+The locked goals on the die area, 2,675 um2 for the tile and 76,335 um2
+for the top, were fixed at the RTL freeze from release 1.0's outline.
+Release 1.1 keeps the clock, function and constraints and takes the
+density up and the outline down. Both outlines stay buildable, chosen by
+make's ``OUTLINE`` (1.1 by default, 1.0 for release 1.0's). The figures
+are recomputed below (ASAP7 rows are 0.270 um high, sites 0.054 um wide).
 
-========================================  ============================
-step                                      figure
-========================================  ============================
-tile cell area after the scan swap        1,472 um2
-core at 60% utilization                   2,453 um2, 49.53 um square
-core snapped to 915 sites x 184 rows      49.410 x 49.680 um
-die with a 1.08 um margin on every side   51.570 x 51.840 um
-tile die area                             2,673.4 um2, goal 2,675 um2
-========================================  ============================
+========================================  ==================  ==================
+step                                      1.0                 1.1
+========================================  ==================  ==================
+tile cell area after the scan swap        1,472 um2           1,472 um2
+utilization at the floorplan              60%                 75%
+core                                      2,453 um2           1,963 um2
+core in whole sites and rows              915 x 184,          816 x 165,
+                                          49.410 x 49.680 um  44.064 x 44.550 um
+die with a 1.08 um margin on every side   51.570 x 51.840 um  46.224 x 46.710 um
+tile die area                             2,673.4 um2         2,159.1 um2
+========================================  ==================  ==================
 
-The top's width is the west margin (1.08 um), the spine (5.4 um) and the
-channel to the array (10 um), which is 16.48 um and is rounded up to the
-0.432 um origin grid (16.848 um). The array adds 4 x 51.570 + 3 x 10 =
-236.28 um, the east edge of the core is rounded up to a site and the
-east margin adds 1.08 um, which gives 254.232 um. Its height is the
-south margin (1.08 um), the strip (46.44 um, the 42 um SRAM with its two
-2.16 um halos rounded up to a row), the channel (10 um), rounded up to
-the 2.16 um row grid (58.32 um), then the array (4 x 51.840 + 3 x 10 =
-237.36 um), the 1.08 um gap rounded up to a row, the 2.16 um top row and
-the north margin, which gives 300.240 um.
+Release 1.1 targets at least 70% in the tile and at most 69,000 um2 for
+the top's bounding box, about 10% below 1.0.
 
-========================================  ============================
-step                                      figure
-========================================  ============================
-die width                                 254.232 um
-die height                                300.240 um
-bounding box of the notched die           76,330.6 um2, goal 76,335 um2
-========================================  ============================
+The top's width is the west margin (1.08 um), the spine (5.4 um) and
+the ring to the array (one channel), rounded up to the 0.432 um origin
+grid, then the array (four tiles and three channels), the east edge of
+the core rounded up to a site, and the east margin. Its height is the
+south margin, the strip, the south ring (one channel) rounded up to the
+2.16 um row grid, the array, the 1.08 um gap rounded up to a row, the
+2.16 um top row and the north margin.
+
+The strip's height was set by the 42 um SRAM with its two 2.16 um halos
+in 1.0. In 1.1's narrower die the standard cells set it: the strip takes
+the top's cells (2,458 um2 after the scan swap) at 40%, plus the four
+SRAMs with their halos (3,716 um2), less the band over the notch, over
+the width of the east leg. At 50% and 45% the hold repair after the clock
+tree found the rows near the pins packed (the port paths need about
+1,000 hold buffers) and left misses of 50 to 60 ps at SS. 1.0's strip
+was 46% full. The band over the notch grows to 16.2 um, which keeps the
+notch at about a seventh of the height.
+
+========================================  ==================  ==================
+step                                      1.0                 1.1
+========================================  ==================  ==================
+channel                                   10 um               7.776 um
+west margin, spine and ring, on the grid  16.848 um           14.256 um
+array width                               236.280 um          208.224 um
+die width                                 254.232 um          223.560 um
+strip                                     46.44 um (SRAM)     54.27 um (cells)
+south ring on the row grid                10.80 um            9.45 um
+array height                              237.360 um          210.168 um
+die height                                300.240 um          279.450 um
+notch                                     63.558 x 41.040 um  55.890 x 38.070 um
+notch share of width, of height           0.25, 0.137         0.25, 0.136
+bounding box of the notched die           76,330.6 um2        62,473.8 um2
+========================================  ==================  ==================
+
+The 1.1 die is 18.2% smaller than 1.0's. The tiles now take 83% of its
+width and 67% of its height. The rest of the height is mostly the strip
+(19%). Further savings could come from a strip at higher density, which
+needs the port registers clocked nearer the mean arrival so that the
+ports need fewer hold buffers, from tiles above 75% once the lag's carry
+chain is faster, and from the 2.16 um row grid of the array's origin
+(up to 2 um of height).
+
+Channels
+~~~~~~~~
+
+A channel holds the hop wires between facing pins, the clock buffer
+sites at its crossings, and the top's supply straps. The hops are
+straight wires across it on M4 (X) and M5 (Y, control, chain, scan and
+clock pins), so they take no tracks along it, whatever its width. A
+clock site at a crossing held one to four BUFx12f and its row-end taps
+in 1.0. A 7.776 um site has 28 rows of 144 sites, many times what it
+needs. The tiles need no halo, because their own 1.08 um core margin
+keeps their cells and rails off their edges, and the top puts no cells in
+the channels outside the sites.
+
+The straps set the width. The rows of a site are fed by the top's M5
+straps, a VDD and VSS pair 0.312 um wide every 5.4 um, which drop from
+M6. A channel therefore needs 5.4 + 0.312 um and some clearance to hold a
+whole pair wherever the pitch falls, so the floor is 6 um. At 6 um the
+column pitch (52.224 um) is no multiple of the strap pitch, so the M5
+pairs fell at a different place in each column, and in two columns a
+pair crossed the tiles' pin field (4.15 um of the 5.4 um pitch), where
+the hops between rows run. The router then took those hops round the
+straps into the tiles' edges (shorts on M3 and M4 against u_tile_2_0 and
+u_tile_2_3). The channel is therefore widened until the column pitch is
+a whole number of strap pitches (54.0 = 10 x 5.4 um, a channel of
+7.776 um). The pin field (x = 21.36 to 25.51 um in the tile) leaves
+1.25 um of every 5.4 um free, and each pair is centred in it: pair
+centres at 26.136 um from a tile's west edge, less whole strap pitches
+(20.736, 15.336 um and so on), 0.47 um clear of the field on both sides
+and at the same place in every column. The vertical channels then hold
+one or two pairs each. M6 (every 5.4 um) and M7 (every 2.7 um) cross the
+tiles and channels alike, and the hops run beneath them on M4 and M5.
+The row pitch (54.486 um) is no multiple of the strap pitches, which does
+not matter, because the M5 straps are vertical and the M6 straps do not
+block the X hops on M4.
+
+The hops get shorter (about 7.8 um of wire, against 10 um). The tile's
+input paths are padded for hold against a minimum input delay of 0 ps,
+which counts no wire at all, so a shorter hop takes no margin that the
+tile relies on. The flat timing check times every hop at FF.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -152,27 +238,27 @@ the netlist (runs record "First floorplan and placement of the top").
                             clk, resets, AXI, strobe, irq, scan
 
 ==================  ===================================================
-item                figure
+item                figure (1.1)
 ==================  ===================================================
-channel             10 um, exactly one clock buffer site wide
-array pitch         61.570 x 61.840 um (tile plus channel)
-array               236.28 x 237.36 um at (16.848, 58.320)
-west spine          5.4 um, plus a 10.368 um ring to the array
-south strip         46.44 um: the 42 um SRAM and two 2.16 um halos;
-                    the cells alone would need less at 60%
-band over notch     5.4 um
-notch               63.558 x 41.040 um, 0.25 of the width and 0.14 of
+channel             7.776 um, exactly one clock buffer site wide
+array pitch         54.000 x 54.486 um (tile plus channel)
+array               208.224 x 210.168 um at (14.256, 64.800)
+west spine          5.4 um, plus a 7.776 um ring to the array
+south strip         54.27 um: the cells at 40%, with the SRAMs and
+                    their halos
+band over notch     16.2 um
+notch               55.890 x 38.070 um, 0.25 of the width and 0.136 of
                     the height
-die                 254.232 x 300.240 um, less the notch
+die                 223.560 x 279.450 um, less the notch
 top row             2.16 um above a 1.08 um gap over row 3
 ==================  ===================================================
 
 The channels and the ring around the array hold no cells. The only
-exception is twelve reserved 10 x 10 um clock buffer sites, nine at the
-channel crossings and three where the tree enters from the strip, so that
-no tile clock pin is more than one pitch of M7 from a buffer (a row-3
-clock pin fed from the strip would see about 100 ps of slew against the
-kit's 60 ps limit).
+exception is twelve reserved clock buffer sites, one channel square, nine
+at the channel crossings and three where the tree enters from the strip,
+so that no tile clock pin is more than one pitch of M7 from a buffer (a
+row-3 clock pin fed from the strip would see about 100 ps of slew against
+the kit's 60 ps limit).
 
 The SRAMs stand upright on the south edge of the core, mirrored in pairs
 with their pin sides facing each other 15.12 um apart, which leaves room
@@ -181,13 +267,17 @@ pair of macros 0 and 2 serves columns 0 and 1, and the pair of macros 1
 and 3 serves columns 2 and 3. Each pair is centred under its columns,
 except that the notch pushes the first pair east.
 
-============================  =====  =========  =========
-edge                          pins   layers     pitch
-============================  =====  =========  =========
-notch north (x_*)             68     M5, M7     0.884 um
-notch east (y_*)              68     M4, M6     0.548 um
-south of the east leg         132    M5, M7     0.576 um
-============================  =====  =========  =========
+============================  =====  =========  ===============
+edge                          pins   layers     pitch (1.1)
+============================  =====  =========  ===============
+notch north (x_*)             68     M5, M7     0.770 um
+notch east (y_*)              68     M4, M6     0.504 um
+south of the east leg         132    M5, M7     0.384 um
+============================  =====  =========  ===============
+
+The south pins stand whole pairs of M5 tracks apart, at the widest step
+at which the stretch between the SRAM pairs holds what the east stretch
+leaves of AXI (0.576 um in 1.0).
 
 The top routes signals on M2 to M7, reaching the cells' M1 pins by M1-M2
 vias, and crosses the tiles on M6 and M7 only. M8 and M9 carry power. The
@@ -252,6 +342,24 @@ and M9 mesh is fed from flip-chip bumps at a 50 um pitch for each rail,
 VDD and VSS alternating, and drops through M7 and M6 onto the tiles' M5
 straps and the strip's own grid. The drop is judged where the SRAMs sit,
 at about 2.5 W/mm2, with 3 mW for each macro.
+
+VDD bumps stand 50 um apart along rows and columns, and VSS bumps between
+them, 25 um off in both directions. Each bump sits on
+the crossing of a bus of three M9 straps and a bus of three M8 straps, 6 um
+apart, and its pad covers the nine crossings (14 um across). The grid is
+centred on the die. In 1.1 it moves off the centre by the least half
+micron that keeps every bus, with its pads, 1 um clear of the notch's
+edges and inside the die: by 9.0 um in x and 6.5 um in y. Centred, a VSS
+bump stood 2.2 um above the notch with its pad over the filter bank. The
+M7 straps start 1.7 um east of the notch for the same reason: an M8 strap
+is drawn on to the outer edge of the last M7 strap that it meets, and with
+1.0's M7 offset one beside the notch drew an M8 strap to 0.57 um from its
+edge, where the filter bank's metal may meet it.
+
+The denser tile draws about as much power on 2,159 um2 as before on
+2,673 um2, about 2.5 W/mm2, as much as the SRAM slots. Sign-off's drop
+analysis covers the whole die with each tile at its own power, so it
+judges the array as well as the SRAMs.
 
 SLVT cells may be at most 28% of all cells, counted over the 16 tiles and
 the top, for the rack's power and cooling budget. LVT is unrestricted.
