@@ -353,13 +353,13 @@ endef
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
-	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
+	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
 	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(THREADS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
 	$(call ci_step,tile_signoff_early,signoff run signoff/cor_tile.toml --early build/cor_tile/place.def -j $(THREADS) --out build/signoff/cor_tile.early)
 	$(call ci_step,top_place,$(MAKE) place LEVEL=chabahar_cor)
-	$(call ci_step,top_signoff_early,signoff run signoff/chabahar_cor.toml --early build/chabahar_cor/place.def -j $(THREADS) --out build/signoff/chabahar_cor.early)
+	$(call ci_step,top_signoff_early,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --early build/chabahar_cor/place.def -j $(THREADS) --out build/signoff/chabahar_cor.early)
 	$(call ci_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call ci_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(call ci_step,floorplan_check_selftest,$(MAKE) check-floorplan-selftest)
@@ -379,6 +379,19 @@ latest = $(or $(firstword $(wildcard $(foreach stage,final route cts place,build
 
 check-pairs:
 	@python3 scripts/check_pairs.py $(call latest,chabahar_cor,.def) build/cor_tile/cor_tile.lef
+
+# The top's sign-off feeds its supply at the bumps, one committed list for
+# each outline, written from the floorplanned top's bumps and checked
+# against them.
+BUMP_SOURCES := signoff/chabahar_cor.bumps-$(OUTLINE).toml
+
+bump-sources:
+	$(MAKE) bumps LEVEL=chabahar_cor
+	python3 scripts/bump_sources.py build/chabahar_cor/bumps.toml $(OUTLINE) > $(BUMP_SOURCES)
+
+check-bump-sources:
+	@$(MAKE) --no-print-directory bumps LEVEL=chabahar_cor > /dev/null
+	@python3 scripts/bump_sources.py build/chabahar_cor/bumps.toml $(OUTLINE) --check $(BUMP_SOURCES)
 
 check-slvt:
 	@python3 scripts/check_slvt.py $(call latest,cor_tile,.def) $(call latest,chabahar_cor,.def) $(LEF_FILES)
@@ -443,7 +456,7 @@ check-xprop:
 check-selftest:
 	env SIM_GATES="$(SIM_GATES)" SIM_RTL="$(SIM_RTL)" python3 scripts/check_selftest.py $(CHECKS)
 
-.PHONY: check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
+.PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
 # Sign-off of both levels from a clean checkout: each level to its GDS and
 # hand-off views, the sign-off command on the tile, the project's own checks
@@ -454,7 +467,7 @@ check-selftest:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop \
+OWN_CHECKS := check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop \
     check-markers-selftest check-floorplan-selftest check-selftest
 
 define signoff_step
@@ -475,7 +488,7 @@ signoff:
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
-	$(call signoff_step,top_signoff,signoff run signoff/chabahar_cor.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor)
+	$(call signoff_step,top_signoff,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOGS)/summary; test $$failed -eq 0
 

@@ -298,7 +298,13 @@ one-cycle request that the core edge-detects (interface specification,
 
 The top's core tree drives the 16 tile clock pins through the crossing
 sites, the four SRAMs and the top registers, balanced to the tiles' own
-insertion delay. The AXI tree is a small tree in the strip.
+insertion delay. The AXI tree is a small tree in the strip. The SRAM
+clock pins lead the strip's registers, which gives the SRAM inputs their
+hold and the read data more time. Each SRAM takes the tree's net nearest
+its target, up to a buffer's delay off it, and the skew budget counts
+its clock pin. 1.0 led by 100 ps. In 1.1 the strip's registers spread
+over 34 ps at SS, and a lead of 100 ps put an SRAM 112 ps before the
+latest register (75 ps still 106 ps), so 1.1 leads by 50 ps.
 
 =======================================  ==========
 budget                                   figure

@@ -286,7 +286,31 @@ def handoff_cases():
     ]
 
 
+# bump sources: one feed point moved by 1 um, one left out
+def bump_sources_cases():
+    outline = os.environ.get("OUTLINE", "1.1")
+    bumps = TOP / "bumps.toml"
+    committed = pathlib.Path(f"signoff/chabahar_cor.bumps-{outline}.toml")
+    if not bumps.exists():
+        raise SystemExit(f"FAIL selftest: no {bumps}; make bumps LEVEL=chabahar_cor first")
+    text = committed.read_text()
+
+    def command(sources):
+        return ["python3", "scripts/bump_sources.py", str(bumps), outline, "--check", str(sources)]
+
+    moved = substitute(text, r'\["M9", ([\d.]+), ([\d.]+)\]',
+                       lambda match: f'["M9", {float(match.group(1)) + 1:.3f}, {match.group(2)}]')
+    dropped = substitute(text, r'\["M9", [\d.]+, [\d.]+\], ', "")
+    yield "bump_sources", command(committed), [
+        ("point_moved", command(damage("bumps.point_moved.toml", moved)),
+         r"MISS: \S+ has 1 feed points that are no bump of \S+, and lacks 1"),
+        ("point_dropped", command(damage("bumps.point_dropped.toml", dropped)),
+         r"MISS: \S+ has 0 feed points that are no bump of \S+, and lacks 1"),
+    ]
+
+
 CHECKS = {
+    "bump_sources": bump_sources_cases,
     "pairs": pairs_cases,
     "slvt": slvt_cases,
     "clock": clock_cases,

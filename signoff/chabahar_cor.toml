@@ -1,5 +1,6 @@
 # chabahar_cor: the correlator core with its 16 tiles and four SRAMs
-include = "signoff/chabahar_cor.limits.toml"
+# The supply feed points follow the outline (make bump-sources).
+include = ["signoff/chabahar_cor.limits.toml", "signoff/chabahar_cor.bumps-$outline.toml"]
 design = "design.json"
 patience = 3
 
@@ -10,6 +11,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 # the layout judged; an earlier stage with -D stage=place
 [vars]
 stage = "final"
+outline = "1.1"
 
 [files]
 synth = "build/chabahar_cor/synth.v"
@@ -24,29 +26,6 @@ name = "cor_tile"
 lef = "build/cor_tile/cor_tile.lef"
 gds = "build/cor_tile/final.gds"
 lib = { slow = "build/cor_tile/cor_tile_slow.lib", typical = "build/cor_tile/cor_tile_typical.lib", fast = "build/cor_tile/cor_tile_fast.lib" }
-
-# Supply bumps above the block (make bumps), one feed point each on the
-# M9 strap under it, 50 um apart for each rail.
-[power]
-sources.VDD = [
-    ["M9", 14.616, 62.620], ["M9", 14.616, 112.620], ["M9", 14.616, 162.620], ["M9", 14.616, 212.620],
-    ["M9", 14.616, 262.620], ["M9", 64.616, 62.620], ["M9", 64.616, 112.620], ["M9", 64.616, 162.620],
-    ["M9", 64.616, 212.620], ["M9", 64.616, 262.620], ["M9", 114.616, 12.620], ["M9", 114.616, 62.620],
-    ["M9", 114.616, 112.620], ["M9", 114.616, 162.620], ["M9", 114.616, 212.620], ["M9", 114.616, 262.620],
-    ["M9", 164.616, 12.620], ["M9", 164.616, 62.620], ["M9", 164.616, 112.620], ["M9", 164.616, 162.620],
-    ["M9", 164.616, 212.620], ["M9", 164.616, 262.620], ["M9", 214.616, 12.620], ["M9", 214.616, 62.620],
-    ["M9", 214.616, 112.620], ["M9", 214.616, 162.620], ["M9", 214.616, 212.620], ["M9", 214.616, 262.620],
-]
-sources.VSS = [
-    ["M9", 39.616, 87.620], ["M9", 39.616, 137.620], ["M9", 39.616, 187.620], ["M9", 39.616, 237.620],
-    ["M9", 39.616, 287.620], ["M9", 89.616, 37.620], ["M9", 89.616, 87.620], ["M9", 89.616, 137.620],
-    ["M9", 89.616, 187.620], ["M9", 89.616, 237.620], ["M9", 89.616, 287.620], ["M9", 139.616, 37.620],
-    ["M9", 139.616, 87.620], ["M9", 139.616, 137.620], ["M9", 139.616, 187.620], ["M9", 139.616, 237.620],
-    ["M9", 139.616, 287.620], ["M9", 189.616, 37.620], ["M9", 189.616, 87.620], ["M9", 189.616, 137.620],
-    ["M9", 189.616, 187.620], ["M9", 189.616, 237.620], ["M9", 189.616, 287.620], ["M9", 239.616, 37.620],
-    ["M9", 239.616, 87.620], ["M9", 239.616, 137.620], ["M9", 239.616, 187.620], ["M9", 239.616, 237.620],
-    ["M9", 239.616, 287.620],
-]
 
 [[mode]]
 name = "func"
