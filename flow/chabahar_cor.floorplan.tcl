@@ -89,7 +89,56 @@ set spine_east [expr {$CORE_MARGIN + $SPINE_WIDTH}]
 set array_x [snap [expr {$spine_east + $CHANNEL}] $origin_step ceil]
 set core_east [expr {$CORE_MARGIN + [snap [expr {$array_x + $array_width - $CORE_MARGIN}] $SITE_WIDTH ceil]}]
 set die_width [expr {$core_east + $CORE_MARGIN}]
+
+# The top's M5 straps: with the column pitch a whole number of strap
+# pitches, each pair is centred in the part of its pitch that the tiles'
+# pin field leaves free, so that no pair crosses a hop between rows.
+set m5_offset 1.5
+if {$CHANNEL_STRAP_PITCH ne ""} {
+    set fields {}
+    foreach mterm [$tile_master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M5"} {
+                    lappend fields [microns [$box xMin]] [microns [$box xMax]]
+                }
+            }
+        }
+    }
+    set field_low [tcl::mathfunc::min {*}$fields]
+    set field_high [tcl::mathfunc::max {*}$fields]
+    if {$field_high - $field_low > $CHANNEL_STRAP_PITCH - 1.0} {
+        stop "the tiles' M5 pin field is [format %.3f [expr {$field_high - $field_low}]] um wide, no room for a strap pair"
+    }
+    set pair_middle [expr {$array_x + ($field_high + $field_low + $CHANNEL_STRAP_PITCH) / 2}]
+    set m5_offset [expr {fmod($pair_middle - 0.156 - $CORE_MARGIN, $CHANNEL_STRAP_PITCH)}]
+}
+puts [format "M5 straps at %.3f um from the core's west edge, every 5.4 um" $m5_offset]
+
+# The notch: a quarter of the width, in whole sites. In 1.1 its east edge
+# moves by the fewest sites that leave no M5 strap in the clearance east of
+# it; a strap across the edge is not laid.
 set notch_width [snap [expr {$die_width * $NOTCH_WIDTH_SHARE}] $SITE_WIDTH]
+proc m5_near_notch {edge} {
+    foreach shift {0 0.192} {
+        set first [expr {$::CORE_MARGIN + $::m5_offset - 0.06 + $shift}]
+        set west [expr {$first + ceil(($edge - $first) / 5.4) * 5.4}]
+        if {$west > $edge && $west < $edge + $::NOTCH_SUPPLY_CLEARANCE} {
+            return 1
+        }
+    }
+    return 0
+}
+if {$NOTCH_SUPPLY_CLEARANCE ne ""} {
+    set centred $notch_width
+    for {set step 0} {$step <= 100 && [m5_near_notch $notch_width]} {incr step} {
+        set notch_width [expr {$centred + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $SITE_WIDTH}]
+    }
+    if {[m5_near_notch $notch_width]} {
+        stop "no notch edge within 5.4 um of a quarter of the width clears the M5 straps"
+    }
+}
 
 # SRAM pairs: the west one turned MY, so that the pin sides face each other
 # across the gap; each pair centred under its two columns, east of the notch

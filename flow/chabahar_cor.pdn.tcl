@@ -26,11 +26,12 @@ set core_x [expr {[$core_box xMin] / double($dbu)}]
 # metal may meet. A bus of M8 or M9 straps, with the pad of its bumps, must
 # lie wholly on one side of a notch edge and wholly inside the die: the bump
 # grid moves off the die's centre by the least half micron that does so. A
-# bump 2 um above the notch otherwise had its pad over the filter bank. The
-# M7 straps start 1.7 um east of the notch, because an M8 strap is drawn on
-# to the outer edge of the last M7 strap that it meets: with the M7 straps
-# of 1.0's pitch and offset, one beside the notch drew an M8 strap to
-# 0.57 um from its edge.
+# bump 2 um above the notch otherwise had its pad over the filter bank.
+# The first M7 strap east of the notch is centred 1.45 um from it, so that
+# the one before it crosses the notch's edge and is not laid: a strap that
+# fits in the die's margin beside the notch is laid there, and M6 and M8
+# straps are drawn on to the outer edge of the last M7 strap that they
+# meet (with 1.0's M7 offset, an M8 strap ended 0.57 um from the notch).
 proc clear_of_edges {origin notch far} {
     set step [expr {$::BUMP_PITCH / 2}]
     set reach [expr {($::MESH_STRAPS - 1) / 2.0 * $::MESH_STEP + $::MESH_WIDTH / 2 + $::NOTCH_SUPPLY_CLEARANCE}]
@@ -67,32 +68,7 @@ foreach {axis notch far} [list x $notch_width [expr {[$outline xMax] / double($d
 }
 set core_y [expr {[$core_box yMin] / double($dbu)}]
 
-# With the column pitch a whole number of M5 pitches, each M5 pair is
-# centred in the part of its pitch that the tiles' pin field leaves free,
-# so that no pair crosses a hop between rows.
-set m5_offset 1.5
-if {$CHANNEL_STRAP_PITCH ne ""} {
-    set tile [$block findInst u_tile_0_0]
-    set fields {}
-    foreach mterm [[$tile getMaster] getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] eq "M5"} {
-                    lappend fields [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
-                }
-            }
-        }
-    }
-    set field_low [tcl::mathfunc::min {*}$fields]
-    set field_high [tcl::mathfunc::max {*}$fields]
-    if {$field_high - $field_low > $CHANNEL_STRAP_PITCH - 1.0} {
-        stop "the tiles' M5 pin field is [format %.3f [expr {$field_high - $field_low}]] um wide, no room for a strap pair"
-    }
-    lassign [$tile getLocation] tile_x
-    set pair_middle [expr {$tile_x / double($dbu) + ($field_high + $field_low + $CHANNEL_STRAP_PITCH) / 2}]
-    set m5_offset [expr {fmod($pair_middle - 0.156 - $core_x, $CHANNEL_STRAP_PITCH)}]
-}
+# M5 straps where the floorplan put them (m5_offset)
 puts [format "M5 straps at %.3f um from the core's west edge, every 5.4 um" $m5_offset]
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
@@ -102,7 +78,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width $M6_WIDTH -spacing 0.096 -pitch $M6_PITCH -offset 1.5
 set m7_offset 3.0
 if {$NOTCH_SUPPLY_CLEARANCE ne ""} {
-    set m7_offset [expr {fmod($notch_width + $NOTCH_SUPPLY_CLEARANCE + 0.7 - $core_x, $M7_PITCH)}]
+    set m7_offset [expr {fmod($notch_width + $NOTCH_SUPPLY_CLEARANCE + 0.45 - $core_x, $M7_PITCH)}]
 }
 add_pdn_stripe -grid top -layer M7 -width $M7_WIDTH -spacing [expr {$M7_PITCH / 2 - $M7_WIDTH}] \
     -pitch $M7_PITCH -offset $m7_offset

@@ -32,16 +32,18 @@ proc notch_edges {block} {
 
 # a marker at a pin on a notch edge: it crosses or touches the edge line,
 # reaches 1 nm across it at most, and stays within the pin's span along it
-# widened by the end-of-line spacing
+# widened by the end-of-line spacing. The 1e-6 um only absorbs rounding:
+# 37.8 - 0.001 is a little more than 37.799 in floating point.
 proc at_pin_edge {marker pin edge} {
     lassign $marker mx0 my0 mx1 my1
     lassign $pin px0 py0 px1 py1
     lassign $edge ex0 ey0 ex1 ey1
+    set nm [expr {0.001 + 1e-6}]
     if {$ex0 == $ex1} {
-        expr {$mx0 >= $ex0 - 0.001 && $mx1 <= $ex0 + 0.001
+        expr {$mx0 >= $ex0 - $nm && $mx1 <= $ex0 + $nm
             && $my0 >= $py0 - 0.0505 && $my1 <= $py1 + 0.0505 && $my0 >= $ey0 && $my1 <= $ey1}
     } else {
-        expr {$my0 >= $ey0 - 0.001 && $my1 <= $ey0 + 0.001
+        expr {$my0 >= $ey0 - $nm && $my1 <= $ey0 + $nm
             && $mx0 >= $px0 - 0.0505 && $mx1 <= $px1 + 0.0505 && $mx0 >= $ex0 && $mx1 <= $ex1}
     }
 }
