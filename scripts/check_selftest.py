@@ -245,13 +245,24 @@ def abstract_cases():
     def command(lef, def_file=top_def):
         return ["python3", "scripts/check_abstract.py", str(lef), str(def_file)]
 
-    # x_re[0] sits on the notch's north edge at y 41.04; its shape now
-    # reaches 1 um down into the notch
-    stretched = substitute(handoff.read_text(), r"(  PIN x_re\[0\]\n(?:.*\n){4}\s+RECT\s+\S+ )41\.04( )",
-                           r"\g<1>40.04\2")
+    # the notch's corner from the die outline, as the abstract writes it
+    outline = re.search(r"^DIEAREA (.*);", top_def.read_text(), re.M)
+    if not outline:
+        raise SystemExit(f"FAIL selftest: no DIEAREA in {top_def}")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", top_def.read_text()).group(1))
+    corners = [int(value) for value in re.findall(r"-?\d+", outline.group(1))]
+    notch_x = f"{min(x for x in corners[0::2] if x > 0) / units:g}"
+    notch_y = f"{min(y for y in corners[1::2] if y > 0) / units:g}"
+
+    # x_re[0] sits on the notch's north edge; its shape now reaches 1 um
+    # down into the notch
+    stretched = substitute(handoff.read_text(),
+                           rf"(  PIN x_re\[0\]\n(?:.*\n){{4}}\s+RECT\s+\S+ ){re.escape(notch_y)}( )",
+                           lambda match: f"{match.group(1)}{float(notch_y) - 1:g}{match.group(2)}")
     yield "abstract", command(handoff), [
         ("bloated", command(bloated),
-         r"FAIL check-abstract: 20 of \d+ shapes \(20 OBS, \d+ PIN\) overlap the notch \(0\.\.63\.558 x 0\.\.41\.04 um\)"),
+         r"FAIL check-abstract: 20 of \d+ shapes \(20 OBS, \d+ PIN\) overlap the notch "
+         rf"\(0\.\.{re.escape(notch_x)} x 0\.\.{re.escape(notch_y)} um\)"),
         ("pin_in_notch", command(damage("top.pin_in_notch.lef", stretched)),
          r"FAIL check-abstract: 1 of \d+ shapes .*: OBS on 0 layers, 1 pins"),
         ("no_def", command(handoff, WORK / "missing.def"),
