@@ -313,7 +313,8 @@ given with the requirements alone to a reviewer who had not seen the
 design. The reviewer worked the cases below through it and recomputed the
 outline tables, and every figure of those tables was found to follow from
 the stated rules. Findings R3-2, R3-5 and R3-7 were answered without a
-change to the design, with the reason given.
+change to the design, with the reason given. H-7 and H-8 were found while
+the integration notes were measured from the routed 1.1 top.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +369,7 @@ change to the design, with the reason given.
        analysis covers the whole die, each tile at its own power.
      - the top's sign-off ``ir``
    * - R3-5
-     - The notch pin pitches (0.770 and 0.504 um) are no whole number of
+     - The notch pin pitches (0.770 and 0.504 um in the plan then) are no whole number of
        tracks.
      - no change
      - The pitch spreads the pins. The pin placer snaps each one to a
@@ -407,3 +408,30 @@ change to the design, with the reason given.
        routed top's 4,373 flops (4,367 scan flops and six synchronizer
        flops).
      - ``make check-scan`` (chain lengths)
+   * - H-7
+     - On the routed 1.1 top a VSS strap on M7, and the M6 straps drawn on
+       to it, stood 0.078 um from the notch's east edge, and an M5 strap
+       0.49 um, where 1.0 kept every supply shape 1.0 um off the notch.
+       A strap that fits in the die's margin beside the notch is laid
+       there.
+     - fixed
+     - The first M7 strap east of the notch is centred 1.45 um from it, so
+       the one before crosses the edge and is not laid. The notch's east
+       edge moves by whole sites (55.89 to 55.35 um) until no M5 strap is
+       within 1 um of it. Every layer now keeps 1.03 um or more.
+     - the top's routed DEF, measured for the integration notes
+       ("Placement beside the filter bank"); the router's check against
+       the notch
+   * - H-8
+     - The top's sign-off configuration held the supply feed points of
+       1.0's bumps, written in by hand. On the 1.1 die ten of them lay
+       off the die, and the others on straps of their rail but not where
+       the 1.1 bumps stand, so the drop analysis would have fed the grid
+       at the wrong places.
+     - fixed
+     - Each outline has a generated list of feed points (``make
+       bump-sources``), and the configuration includes the one of the
+       outline built.
+     - ``make check-bump-sources`` in ``make signoff`` (fails when the
+       committed list is not the build's bumps; seen to fail on a moved
+       and on a dropped point)

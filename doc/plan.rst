@@ -158,12 +158,12 @@ channel                                   10 um               7.776 um
 west margin, spine and ring, on the grid  16.848 um           14.256 um
 array width                               236.280 um          208.224 um
 die width                                 254.232 um          223.560 um
-strip                                     46.44 um (SRAM)     54.27 um (cells)
-south ring on the row grid                10.80 um            9.45 um
+strip                                     46.44 um (SRAM)     54.00 um (cells)
+south ring on the row grid                10.80 um            9.72 um
 array height                              237.360 um          210.168 um
 die height                                300.240 um          279.450 um
-notch                                     63.558 x 41.040 um  55.890 x 38.070 um
-notch share of width, of height           0.25, 0.137         0.25, 0.136
+notch                                     63.558 x 41.040 um  55.350 x 37.800 um
+notch share of width, of height           0.25, 0.137         0.248, 0.135
 bounding box of the notched die           76,330.6 um2        62,473.8 um2
 ========================================  ==================  ==================
 
@@ -244,10 +244,10 @@ channel             7.776 um, exactly one clock buffer site wide
 array pitch         54.000 x 54.486 um (tile plus channel)
 array               208.224 x 210.168 um at (14.256, 64.800)
 west spine          5.4 um, plus a 7.776 um ring to the array
-south strip         54.27 um: the cells at 40%, with the SRAMs and
+south strip         54.00 um: the cells at 40%, with the SRAMs and
                     their halos
 band over notch     16.2 um
-notch               55.890 x 38.070 um, 0.25 of the width and 0.136 of
+notch               55.350 x 37.800 um, 0.248 of the width and 0.135 of
                     the height
 die                 223.560 x 279.450 um, less the notch
 top row             2.16 um above a 1.08 um gap over row 3
@@ -270,8 +270,8 @@ except that the notch pushes the first pair east.
 ============================  =====  =========  ===============
 edge                          pins   layers     pitch (1.1)
 ============================  =====  =========  ===============
-notch north (x_*)             68     M5, M7     0.770 um
-notch east (y_*)              68     M4, M6     0.504 um
+notch north (x_*)             68     M5, M7     0.762 um
+notch east (y_*)              68     M4, M6     0.500 um
 south of the east leg         132    M5, M7     0.384 um
 ============================  =====  =========  ===============
 
@@ -302,9 +302,12 @@ insertion delay. The AXI tree is a small tree in the strip. The SRAM
 clock pins lead the strip's registers, which gives the SRAM inputs their
 hold and the read data more time. Each SRAM takes the tree's net nearest
 its target, up to a buffer's delay off it, and the skew budget counts
-its clock pin. 1.0 led by 100 ps. In 1.1 the strip's registers spread
-over 34 ps at SS, and a lead of 100 ps put an SRAM 112 ps before the
-latest register (75 ps still 106 ps), so 1.1 leads by 50 ps.
+its clock pin. 1.0 aimed at a lead of 100 ps. In 1.1 the strip's
+registers spread over 34 ps at SS, and a lead of 100 ps put an SRAM
+112 ps before the latest register (75 ps still 106 ps), so 1.1 aims at
+50 ps. On the routed 1.1 top the SRAMs' clock comes 25 ps before the mean
+of the top's registers at SS, because the nets near the target are a
+buffer's delay apart.
 
 =======================================  ==========
 budget                                   figure
@@ -356,11 +359,19 @@ apart, and its pad covers the nine crossings (14 um across). The grid is
 centred on the die. In 1.1 it moves off the centre by the least half
 micron that keeps every bus, with its pads, 1 um clear of the notch's
 edges and inside the die: by 9.0 um in x and 6.5 um in y. Centred, a VSS
-bump stood 2.2 um above the notch with its pad over the filter bank. The
-M7 straps start 1.7 um east of the notch for the same reason: an M8 strap
-is drawn on to the outer edge of the last M7 strap that it meets, and with
-1.0's M7 offset one beside the notch drew an M8 strap to 0.57 um from its
-edge, where the filter bank's metal may meet it.
+bump stood 2.2 um above the notch with its pad over the filter bank.
+
+The straps below M8 keep the same 1 um. A strap that fits in the die's
+margin beside the notch is laid there, and one across the notch's edge is
+not. The first M7 strap east of the notch is therefore centred 1.45 um
+from it, so that the one before crosses the edge, and the M6 and M8
+straps, which are drawn on to the outer edge of the last M7 strap that
+they meet, stop there too (with 1.0's M7 offset an M8 strap ended 0.57 um
+from the notch). The M5 straps are fixed by the tiles' pin fields, so the
+notch's east edge moves instead, by the fewest whole sites that leave no
+M5 strap within 1 um east of it: from 55.890 um (a quarter of the width)
+to 55.350 um. The nearest supply metal then stands 1.03 um from the
+notch on M2, M5 and M6, 1.18 um on M7 and M8, and 1.00 um on M9.
 
 The denser tile draws about as much power on 2,159 um2 as before on
 2,673 um2, about 2.5 W/mm2, as much as the SRAM slots. Sign-off's drop
