@@ -9,28 +9,35 @@ four ``fakeram_256x64`` SRAMs and its own logic. The chip carries four
 cores, each beside its own sub-band filter bank, which sits in the
 core's notch and drives the eight sample streams into the notch edges.
 Ports and protocols are in the interface specification, the floorplan
-and budgets in the implementation plan. Measured figures stand in tables, each row naming its
-run, so that a later run can replace them. The runs quoted:
+and budgets in the implementation plan. These notes describe outline
+1.1, the default of make's ``OUTLINE``. Measured figures stand in tables,
+each row naming its run, so that a later run can replace them. The runs
+quoted:
 
 ================  ==========================================================
 name              run
 ================  ==========================================================
-top sign-off      whole sign-off of ``chabahar_cor`` within ``make signoff``
-                  at commit 2f17a5d, from a clean checkout with an empty
-                  build: SIGNOFF PASS, 29 checks (build/signoff/chabahar_cor)
+top sign-off      whole sign-off of ``chabahar_cor`` within ``make signoff
+                  SIGNOFF_FLAGS=--record`` at commit 138c2d5, from a clean
+                  checkout with an empty build: SIGNOFF PASS,
+                  29 checks (build/signoff/chabahar_cor)
 tile sign-off     whole sign-off of ``cor_tile`` in the same run: SIGNOFF
                   PASS, 27 checks (build/signoff/cor_tile)
-own checks        the own checks of the same run (``make check-clock
-                  check-flat check-scan check-handoff`` among them), on the
-                  routed layouts, tiles included
-routed top        build/chabahar_cor/final.def of that run, as judged by
-                  the top sign-off
+routed top        build/chabahar_cor/final.def of that run, with the tile's
+                  build/cor_tile/final.def, both levels' hand-off views and
+                  the top's bumps (build/chabahar_cor/bumps.toml)
+own checks        ``make check-clock``, ``check-flat``, ``check-handoff``
+                  and ``check-scan``, run one at a time on the routed
+                  layouts of that run, tiles included
 ================  ==========================================================
 
-All are recorded in runs record "Closure at one commit and release 1.0".
-No input of the layouts has changed since commit c4110bc (top) and
-2adeec6 (tile), and the two clean builds of that record (commits dbd5ced
-and 2f17a5d) wrote the same DEFs.
+Both sign-offs are recorded in runs record "Release 1.1: denser tile and
+smaller die". The own checks quoted here were run at the same commit on a
+build whose DEFs equal that run's byte for byte, as do its netlists,
+extracted wires and hand-off views, and they printed the same figures as
+the run's own checks. Release 1.0's outline still builds with
+``OUTLINE=1.0``, and its figures are in runs record "Closure at one commit
+and release 1.0".
 
 Placement beside the filter bank
 --------------------------------
@@ -38,33 +45,58 @@ Placement beside the filter bank
 The core is an L: its bounding box less a rectangle at the lower left,
 the notch, which the filter bank fills. Coordinates are in um from the
 lower-left corner of the bounding box, core unrotated. The DEF outline
-is ``DIEAREA ( 63558 0 ) ( 63558 41040 ) ( 0 41040 ) ( 0 300240 )
-( 254232 300240 ) ( 254232 0 )`` in 1/1000 um.
+is ``DIEAREA ( 55350 0 ) ( 55350 37800 ) ( 0 37800 ) ( 0 279450 )
+( 223560 279450 ) ( 223560 0 )`` in 1/1000 um.
 
 ==========================  =============================================
 item                        figure
 ==========================  =============================================
-bounding box (LEF SIZE)     254.232 x 300.240 um, 76,330.6 um2
-notch                       0 to 63.558 in x, 0 to 41.040 in y:
-                            63.558 x 41.040 um, 2,608.4 um2; the
-                            outline less the notch is 73,722.2 um2
-edges that abut the filter  notch north edge, y = 41.040, x 0 to 63.558
-bank                        (X samples); notch east edge, x = 63.558,
-                            y 0 to 41.040 (Y samples)
+bounding box (LEF SIZE)     223.560 x 279.450 um, 62,473.8 um2
+notch                       0 to 55.350 in x, 0 to 37.800 in y:
+                            55.350 x 37.800 um, 2,092.2 um2. The
+                            outline less the notch is 60,381.6 um2
+edges that abut the filter  notch north edge, y = 37.800, x 0 to 55.350
+bank                        (X samples), and notch east edge,
+                            x = 55.350, y 0 to 37.800 (Y samples)
 ==========================  =============================================
 
 Keep-outs, from the routed top:
 
 - No cell stands within 1.08 um of any edge, the notch's two edges
-  included: the rows start at y = 42.12 above the notch and at
-  x = 64.638 beside it.
+  included. The rows start at y = 38.88 above the notch and at
+  x = 56.43 beside it.
 - Signal pins reach 0.084 um into the core from their edge and end on
-  it; no shape of the core lies inside the notch.
-- The supply mesh keeps 1.0 um off the notch: the M9 straps over its
-  columns stop at y = 42.04, and the M8 straps beside it start at
-  x = 64.558 or further east.
+  it. No shape of the core lies inside the notch.
+- No supply shape comes within 1.0 um of the notch, on any layer (table
+  below). The notch's east edge stands on a whole site (1,025 sites from
+  the west edge), placed so that no M5 strap lies within 1 um east of
+  it, and the first M7 strap east of the notch is centred 1.45 um from
+  it, at x = 56.800.
 - The filter bank keeps its shapes inside the notch, but for the wire
   that meets each sample pin, and the pin layers' spacing to the others.
+
+The supply metal nearest the notch on each layer, from the SPECIALNETS
+of the routed top, is given by its edge in um and, in parentheses, its
+distance from the notch. Above the notch means over x 0 to 55.350, and
+east of it means beside y 0 to 37.800. No shape lies nearer the notch's
+corner. The cell rails on M1 and M2 follow the rows, and the nearest
+shapes on M3 and M4 belong to the via stacks that join the rails to the
+M5 straps. The M9 straps over the notch's columns stop at y = 38.800,
+and the M8 buses beside it start at x = 56.528.
+
+=====  ======================  =======================
+layer  lowest above the notch  first east of the notch
+=====  ======================  =======================
+M1     y = 38.871 (1.071)      x = 56.430 (1.080)
+M2     y = 38.871 (1.071)      x = 56.376 (1.026)
+M3     y = 38.863 (1.063)      x = 56.391 (1.041)
+M4     y = 38.868 (1.068)      x = 56.384 (1.034)
+M5     y = 38.857 (1.057)      x = 56.376 (1.026)
+M6     y = 40.092 (2.292)      x = 56.376 (1.026)
+M7     y = 39.225 (1.425)      x = 56.528 (1.178)
+M8     y = 39.225 (1.425)      x = 56.528 (1.178)
+M9     y = 38.800 (1.000)      x = 58.280 (2.930)
+=====  ======================  =======================
 
 Layers. The core routes signals on M2 to M7 (M1 only in the cells'
 pins) and crosses the tiles on M6 and M7. M8 and M9 carry nothing but
@@ -78,30 +110,34 @@ Pins by edge
 ------------
 
 Counted from the PINS section of the routed top: 268 signal pins and
-the two supply nets. On each edge the pins alternate between two layers;
-each sits on the nearest free track of its layer, so single gaps vary
-around the mean pitch given here.
+the two supply nets. On each edge the pins alternate between two layers
+at the step that the implementation plan sets ("Top floorplan"), 0.762 um
+for the X samples, 0.500 um for the Y samples and 0.384 um on the south
+edge. Each pin then sits on the nearest free track of its layer, so
+single gaps vary, and the mean pitches measured below differ a little
+from these steps.
 
 =====================  =====  ====  =====================  ==========  ============
 edge                   layer  pins  span (um)              pitch, one  pitch, both
                                                            layer (um)  layers (um)
 =====================  =====  ====  =====================  ==========  ============
-notch north,           M5     34    x 2.172 to 60.492      1.767       0.884
-y = 41.040             M7     34    x 3.024 to 61.392      1.769
-notch east,            M4     34    y 2.172 to 38.316      1.095       0.549
-x = 63.558             M6     34    y 2.064 to 38.864      1.115
-south, y = 0           M5     66    x 67.836 to 251.436    1.15        0.576
-(east leg)             M7     66    x 68.368 to 251.664    1.15
+notch north,           M5     34    x 2.172 to 52.428      1.523       0.763
+y = 37.800             M7     34    x 3.280 to 53.264      1.515
+notch east,            M4     34    y 2.172 to 35.148      0.999       0.509
+x = 55.350             M6     34    y 2.064 to 36.176      1.034
+south, y = 0           M5     66    x 59.676 to 220.716    0.768       0.382
+(east leg)             M7     66    x 60.048 to 221.008    0.771
 west, north, east      --     0     --                     --          --
 =====================  =====  ====  =====================  ==========  ============
 
 Source: routed top. Pin shapes are 0.084 um deep, 0.024 um wide on M4
-and M5 and 0.032 um on M6 and M7. The south pins stand in the three
-stretches that the SRAM pairs leave free: x 67.8 to 68.4 (scan 0),
-124.0 to 169.5 (80 pins: scan, test, strobe, resets, clocks, AXI write)
-and 223.5 to 251.7 (50 pins: AXI read, ``irq``, scan 3); ``clk`` is at
-x 127.452 and ``axi_clk`` at 131.916, both on M5. The hand-off LEF has
-every pin's place.
+and M5 and 0.032 um on M6 and M7. The south pitches are means within
+the three stretches that the SRAM pairs (x 64.368 to 112.928 and
+148.176 to 196.736) leave free: x 59.7 to 60.0 (scan 0), 116.9 to 144.0
+(72 pins: scan, test, strobe, resets, clocks, AXI write address and
+data) and 199.2 to 221.0 (58 pins: AXI write response and read, ``irq``,
+scan 3). ``clk`` is at x 119.244 and ``axi_clk`` at 122.316, both on
+M5. The hand-off LEF has every pin's place.
 
 Abutment rules for the sample inputs:
 
@@ -133,8 +169,12 @@ same source outside the core, its rising edges aligned to those of
 ``clk`` at the pins, so every path between the clocks is timed as an
 ordinary path of one core period. Inside, the core tree is balanced to
 the tiles' own insertion delay, and the SRAM clock pins lead the
-registers by design (about 100 ps at SS) for the SRAMs' hold and read
-data; the AXI tree is balanced to the core tree.
+registers by design for the SRAMs' hold and read data. The flow aims
+them 50 ps before the mean of the strip's registers at SS, and each SRAM
+takes the net of the tree that comes nearest that aim. In the routed
+top they arrive at 395.2 ps on average at SS, 25.1 ps before the mean of
+the top's ``core_clk`` registers (420.3 ps, from the clock report of the
+routed top). The AXI tree is balanced to the core tree.
 
 The limits are the implementation plan's ("Clocking"), checked at each
 corner by ``make check-clock``; the sign-off limits do not hold them.
@@ -142,40 +182,41 @@ Insertion is the latest mean (early and late) arrival at any sink of
 the clock, from its pin, tile registers traced through the tile; skew is
 the spread of all its sinks: tile and top registers, SRAM clock pins.
 
-============================  ========  ========  ======  ===========
-figure, ps                    slow SS   fast FF   limit   run
-============================  ========  ========  ======  ===========
-core_clk insertion            447.5     285.4     595     own checks
-core_clk skew                 85.9      54.1      100     own checks
-axi_clk insertion             451.6     285.5     714     own checks
-axi_clk skew                  6.4       8.2       100     own checks
-core_clk, tile registers      414.6 to  256.0 to  --      own checks
-                              427.7     263.6
-core_clk, top registers       409.0 to  261.2 to  --      own checks
-                              447.5     285.4
-core_clk, SRAM clock pins     361.5 to  231.3 to  --      own checks
-                              370.9     239.2
-============================  ========  ========  ======  ===========
+============================  ========  ===========  ========  ======  ===========
+figure, ps                    slow SS   typical TT   fast FF   limit   run
+============================  ========  ===========  ========  ======  ===========
+core_clk insertion            434.1     331.3        273.7     595     own checks
+core_clk skew                 39.7      31.1         28.5      100     own checks
+axi_clk insertion             435.8     331.8        271.5     714     own checks
+axi_clk skew                  14.4      11.7         10.0      100     own checks
+core_clk, tile registers      400.2 to  301.7 to     245.2 to  --      own checks
+                              417.3     313.7        255.6
+core_clk, top registers       397.4 to  306.8 to     254.9 to  --      own checks
+                              434.1     331.3        273.7
+core_clk, SRAM clock pins     394.4 to  300.2 to     246.7 to  --      own checks
+                              395.8     300.9        247.0
+============================  ========  ===========  ========  ======  ===========
 
 The sign-off runs read the mean arrival at all three corners:
 
-============================  ========  ===========  ========  ============
-mean arrival, ps              slow SS   typical TT   fast FF   run
-============================  ========  ===========  ========  ============
-core_clk, top registers       435.7     334.4        277.8     top sign-off
-axi_clk, top registers        451.9     346.1        285.3     top sign-off
-tile registers, from its pin  176.9     124.4        95.4      tile sign-off
-clock slew at register pins   --        25.2 (60)    --        top sign-off
-============================  ========  ===========  ========  ============
+============================  ===========  ===========  ===========  =============
+mean arrival, ps              slow SS      typical TT   fast FF      run
+============================  ===========  ===========  ===========  =============
+core_clk, top registers       427.7        328.4        272.4        top sign-off
+axi_clk, top registers        423.8        323.3        265.1        top sign-off
+tile registers, from its pin  173.8        121.9        93.1         tile sign-off
+clock slew at register pins   --           25.3         --           top sign-off
+                                           (limit 60)
+============================  ===========  ===========  ===========  =============
 
 The chip's tree must present at ``clk`` and ``axi_clk``:
 
 - a driver of the strength of ``BUFx8_ASAP7_75t_R`` a short wire (2 fF)
-  away, as the sign-off assumed; each pin adds 2.6 fF (SS) to 3.1 fF
-  (FF) in the views of the routed top;
+  away, as the sign-off assumed; each pin adds 2.6 to 2.7 fF (SS) and
+  3.1 fF (FF) in the views of the routed top;
 - a slew within the kit's clock limit of 60 ps. The latency moves with
-  it: at SS, ``clk`` to the registers is 448.7 ps at 0 ps and 458.8 ps
-  at 40 ps (max_clock_tree_path, slow view of the routed top);
+  it: at SS, ``clk`` to the registers is 434.0 ps at 0 ps and 444.0 ps
+  at 40 ps (rising max_clock_tree_path, slow view of the routed top);
 - rising edges aligned at the two pins. The sign-off assumed so, with
   28 ps setup and 8 ps hold uncertainty on every path; any offset comes
   out of the paths between the clocks;
@@ -224,7 +265,8 @@ Power
 -----
 
 One supply domain, nets ``VDD`` and ``VSS``, whose pins are the M9
-straps, 15 a net. The drop analyses take the typical supply, 0.70 V.
+straps, 15 of ``VDD`` and 12 of ``VSS``. The drop analyses take the
+typical supply, 0.70 V.
 
 ========  ===================================================  ========  ==========
 layer     straps                                               width um  pitch um
@@ -240,53 +282,70 @@ M8        buses of three straps, 6 um apart, under each bump   2.0       50 a ra
 M9        the same under each bump column; the supply pins     2.0       50 a rail
 ========  ===================================================  ========  ==========
 
-The sign-off feeds the mesh at the supply bumps of signoff/chabahar_cor.toml
-(written by ``make bumps`` from flow/bumps.tcl): a checkerboard, each
-rail's bumps 50 um apart along rows and columns and the other rail's
-half a pitch off both ways, centred on the bounding box.
+``make bumps`` (flow/bumps.tcl) writes the supply bumps of the layout
+to build/chabahar_cor/bumps.toml. They form a checkerboard, each rail's
+bumps 50 um apart along rows and columns and the other rail's half a
+pitch off both ways. Each bump sits on the crossing of an M9 bus and an
+M8 bus, and the file also lists the strap crossings under each pad (261
+for ``VDD``, 180 for ``VSS``, nine a bump). The grid would be centred on
+the bounding box, but it moves by the least half micron that keeps
+every bus, with its pads, 1 um clear of the notch's edges and inside the
+die. The floorplan's log gives the shift as -9.0 um in x and +6.5 um in
+y, which puts the origins at x = 15.280 and y = 21.225.
 
-======  ======  ==================================================
+======  ======  ======================================================
 rail    bumps   centres on M9 (um)
-======  ======  ==================================================
-VDD     28      x = 14.616 + 50 i, y = 12.620 + 50 j; i 0-4, j 0-5
-VSS     29      x = 39.616 + 50 i, y = 37.620 + 50 j; i 0-4, j 0-5
-======  ======  ==================================================
+======  ======  ======================================================
+VDD     29      x = 15.280 + 50 i (i 0-4), y = 21.225 + 50 j (j 0-5),
+                less (15.280, 21.225)
+VSS     20      x = 40.280 + 50 i (i 0-3), y = 46.225 + 50 j (j 0-4)
+======  ======  ======================================================
 
-No bump stands over the notch: VDD at (14.616, 12.620) and (64.616,
-12.620), whose M9 strap ends at y = 42.04, and VSS at (39.616, 37.620)
-are left out. The chip's bump grid must meet these crossings in each of
-the four cores, which fixes each core's placement to the bump grid
-modulo 50 um; another bump grid needs the core's mesh rebuilt
-(``BUMP_PITCH`` and the bus places in flow/chabahar_cor.pdn.tcl).
+No bump stands over the notch. The VDD bump at (15.280, 21.225), whose
+M9 straps stop 1 um above the notch, is left out. The chip's bump grid must meet
+these crossings in each of the four cores, which fixes each core's
+placement to the bump grid modulo 50 um. Another bump grid needs the
+core's mesh rebuilt (``BUMP_PITCH`` and the bus places in
+flow/chabahar_cor.pdn.tcl).
+
+The top sign-off feeds the mesh at these 1.1 bumps, with one feed point
+on the M9 strap under each bump (29 on ``VDD`` and 20 on ``VSS``).
+``make bump-sources`` writes the points from the build's bumps into
+signoff/chabahar_cor.bumps-1.1.toml, which the sign-off's configuration
+includes for outline 1.1. ``make check-bump-sources``, which ``make
+signoff`` runs, fails when that list is not the build's bumps. The list
+at commit 138c2d5 holds the bumps of the build measured here.
 
 The static drop limit is 3% per rail, split between the levels, whose
 drops add: 0.5% inside a tile and 2.5% at the top. By budget the chip
 has no share left; by measurement it has what the two levels leave.
 
-==============================  ==================  ========  =============
-figure                          value               limit     run
-==============================  ==================  ========  =============
-power over the workload, TT     119.4 mW            --        top sign-off
-in the tiles and SRAMs          112.1 mW            --        top sign-off
-in the top's own cells          7.3 mW              --        top sign-off
-one tile                        5.51 mW (1.08 mW    --        tile sign-off
+==============================  ==============================  ========  =============
+figure                          value                           limit     run
+==============================  ==============================  ========  =============
+power over the workload, TT     119.7 mW                        --        top sign-off
+in the tiles and SRAMs          112.2 mW                        --        top sign-off
+in the top's own cells          7.5 mW                          --        top sign-off
+one tile                        5.51 mW (1.07 mW                --        tile sign-off
                                 of it clock)
-static drop, top, VDD           1.675% (11.7 mV)    2.5%      top sign-off
-static drop, top, VSS           1.366% (9.6 mV)     2.5%      top sign-off
-static drop, tile, VDD          0.187% (1.3 mV)     0.5%      tile sign-off
-static drop, tile, VSS          0.179% (1.3 mV)     0.5%      tile sign-off
-left for the chip, VDD          1.14% (8.0 mV)      3%        both, summed
-left for the chip, VSS          1.46% (10.2 mV)     3%        both, summed
-==============================  ==================  ========  =============
+static drop, top, VDD           1.316% (9.2 mV)                 2.5%      top sign-off
+static drop, top, VSS           2.005% (14.0 mV)                2.5%      top sign-off
+static drop, tile, VDD          0.220% (1.5 mV)                 0.5%      tile sign-off
+static drop, tile, VSS          0.246% (1.7 mV)                 0.5%      tile sign-off
+left for the chip, VDD          1.46% (10.2 mV)                 3%        both, summed
+left for the chip, VSS          0.75% (5.3 mV)                  3%        both, summed
+==============================  ==============================  ========  =============
 
-The power is the bench's workload run (30.8 us; each tile counted with
+The power is the bench's workload run (30.8 us, each tile counted with
 its own run's figure), from activity without cell delays, so glitch
-power is left out. The drop is static, with ideal supplies at the bumps
-above; the top's worst points are strip cells at (69.6, 29.4) and
-(69.5, 29.7), beside the notch. The chip's share adds both levels'
-worst points, which lie apart, so it errs on the safe side. **The SRAMs
-count with 3 mW each and a typical view only: the power, the static
-drop and the chip's share are estimates.** Four cores draw about 478 mW.
+power is left out. The drop is static, with ideal supplies at the feed
+points above. The top's worst points are at a clock buffer of the strip
+(``clkbuf_4_2__f_clock_strip_clk``, at (93.42, 15.93) on VDD and
+(93.42, 16.2) on VSS), between the two SRAMs of the first pair.
+The chip's share adds both levels' worst drops wherever they lie, so it
+errs on the safe side. **The SRAMs count with 3 mW each and a typical
+view only: the power, the static drop and the chip's share are
+estimates.** Four cores draw about 479 mW.
 
 Scan
 ----
@@ -302,17 +361,19 @@ high, the tester holds the resets inactive, and both clocks run at
 =======  ===================================  ========  ======  ========
 chain    what                                 clock     flops   south x
 =======  ===================================  ========  ======  ========
-0 to 3   tile column c: up segment 0 of rows  core_clk  8,736   68, 124,
-         0 to 3, down segment 1 of rows 3                       169, 251
+0 to 3   tile column c: up segment 0 of rows  core_clk  8,736   60, 117,
+         0 to 3, down segment 1 of rows 3                       144, 221
          to 0 (8 x 1,092)
-4 to 6   top registers on core_clk, by        core_clk  1,409,  128 to
-         location                                       1,410,  131
+4 to 6   top registers on core_clk, by        core_clk  1,409,  120 to
+         location                                       1,410,  122
                                                         1,410
-7        top registers on axi_clk             axi_clk   138     133
+7        top registers on axi_clk             axi_clk   138     122 to
+                                                                123
 =======  ===================================  ========  ======  ========
 
 Source: own checks (``make check-scan`` shifted all eight chains through
-the routed netlists, every bit matched). Chain 4 comes out inverted at
+the routed netlists, every bit matched) and, for the south x of each
+chain's pins, the routed top. Chain 4 comes out inverted at
 ``scan_out[4]``. No chain mixes the clocks or holds a reset
 synchronizer. The longest chain loads in 8,736 shifts, 87.4 us at 100 MHz.
 
@@ -349,9 +410,10 @@ MANIFEST                      size and sha256 of each file
 The chip needs the top's views; the tile's serve flat timing of the top
 (one tile SPEF for all 16 instances).
 
-The top's abstract has SIZE 254.232 x 300.24 um, the bounding box. It
-leaves the notch free on every layer: no obstruction and no pin shape
-lies inside it, and the notch edges' pins end at the notch edge.
+The top's abstract has SIZE 223.56 x 279.45 um, the bounding box (the
+tile's has 46.224 x 46.71 um). It leaves the notch free on every layer:
+no obstruction and no pin shape lies inside it, and the notch edges'
+pins end at the notch edge.
 Over the rest of the outline it obstructs every layer the core uses; its
 supply pins are the M9 straps.
 
@@ -370,24 +432,24 @@ What the views leave out:
 - The top's GDS holds ``fakeram_256x64`` as an empty cell: the chip
   merges the SRAM layout. Sign-off's LVS took the SRAMs as their LEF
   pins and traced metal to the cells' pins (the kit has no LVS deck), and
-  its drc ran on 162 of the top's 806 windows.
+  its drc ran on 129 of the top's 644 windows.
 - One set of RC rules serves all three corners, so the three SPEF files
   carry the same wire parasitics.
 
 Timing at sign-off, worst slack in ps of the functional mode:
 
-==============  ========  ===========  ========  ==============
-level, check    slow SS   typical TT   fast FF   run
-==============  ========  ===========  ========  ==============
-top, setup      +135.0    +235.5       +288.6    top sign-off
-top, hold       +20.6     +12.6        +7.5      top sign-off
-tile, setup     +9.2      +169.2       +206.8    tile sign-off
-tile, hold      +25.8     +15.3        +8.4      tile sign-off
-==============  ========  ===========  ========  ==============
+==============  ===========  ===========  ===========  ==============
+level, check    slow SS      typical TT   fast FF      run
+==============  ===========  ===========  ===========  ==============
+top, setup      +160.6       +251.8       +292.3       top sign-off
+top, hold       +34.8        +21.1        +11.6        top sign-off
+tile, setup     +28.3        +289.7       +429.7       tile sign-off
+tile, hold      +27.5        +16.4        +9.2         tile sign-off
+==============  ===========  ===========  ===========  ==============
 
 Paths through the SRAMs are estimates in the top's figures. Flat across
-both levels (own checks) the worst setup at SS is +151.6 ps (tile to
-top), the worst hold at FF +16.8 ps (top to tile).
+both levels (own checks) the worst setup at SS is +173.5 ps (tile to
+top), the worst hold at FF +21.1 ps (top to tile).
 
 Timing models against flat timing
 ---------------------------------
@@ -405,22 +467,24 @@ slack, which is positive where the model is optimistic. Slack in ps:
 corner      direction    setup   setup   setup   hold    hold    hold
                          models  flat    error   models  flat    error
 ==========  ===========  ======  ======  ======  ======  ======  ======
-slow SS     top to tile  169.9   170.1   -0.2    56.2    69.0    -12.8
-slow SS     tile to top  174.4   178.9   -4.4    95.6    104.3   -8.6
-typical TT  top to tile  248.4   248.5   -0.2    36.2    44.2    -8.0
-typical TT  tile to top  266.6   269.5   -2.9    56.4    62.2    -5.9
-fast FF     top to tile  288.2   288.4   -0.1    23.8    29.7    -5.9
-fast FF     tile to top  317.8   319.9   -2.1    32.9    37.0    -4.1
+slow SS     top to tile  175.2   175.2   0.0     60.2    74.9    -14.7
+slow SS     tile to top  185.0   188.2   -3.2    101.8   109.9   -8.1
+typical TT  top to tile  253.8   253.8   +0.1    41.2    51.0    -9.8
+typical TT  tile to top  275.8   277.8   -2.0    57.9    63.2    -5.3
+fast FF     top to tile  293.1   293.1   0.0     28.8    35.4    -6.7
+fast FF     tile to top  326.5   328.1   -1.5    34.5    38.3    -3.8
 ==========  ===========  ======  ======  ======  ======  ======  ======
 
-The figures come from the read-back check of the clean ``make signoff``
-at commit 2f17a5d. Both sides read the hand-off SDC, whose port budgets
-name one reference register each. The flat check among the own checks
+The figures come from the read-back check among the own checks. Both
+sides read the hand-off SDC, whose port budgets name one reference
+register each. The flat check among the own checks
 reads the project's SDC instead, which picks its reference registers in
-the flat design, so its slacks differ (hold top to tile +16.8 ps at FF).
+the flat design, so its slacks differ (hold top to tile +21.1 ps at FF).
 
-The models are pessimistic on every path class and corner: by up to
-4.4 ps on setup and 12.8 ps on hold, most of it on hold into the tiles.
-The chip needs no extra margin for them. The read-back fails
-if a model turns optimistic by more than 5 ps, which would take margin
-from the chip.
+On setup into the tiles the models agree with flat timing to the 0.1 ps
+that the check prints, and at TT they are optimistic there by that
+0.1 ps. Everywhere else they are pessimistic, by up to 3.2 ps on setup
+and 14.7 ps on hold, most of it on hold into the tiles. The read-back
+fails if a model turns optimistic by more than 5 ps, which would take
+margin from the chip. The 0.1 ps at TT is well inside that limit, so the
+chip needs no extra margin for the models.

@@ -256,7 +256,8 @@ CI from a clean clone at 599e359 (``.ci/run``, empty HOME): 14 passed,
 0 failed, in about 21 minutes; its tile step ran design, bench and
 coverage, and its top step's mutant draw caught 30 of 30 and 20 of 20.
 ``make picture-routed LEVEL=chabahar_cor`` on the build of 2f17a5d wrote
-doc/figures/chabahar_cor_routed.png byte for byte as committed, and the
+doc/figures/chabahar_cor_routed.png byte for byte as committed (kept
+since release 1.1 as doc/figures/chabahar_cor_routed_1.0.png), and the
 DEFs, GDS and netlists of both levels match those of the clean run at
 dbd5ced.
 

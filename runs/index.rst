@@ -111,3 +111,113 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 0
      - 48,773 in the core, 65%
      - Closure at one commit and release 1.0
+   * - tile at 70%
+     - cor_tile
+     - routed, final timing
+     - +7.3
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 1550, 74%
+     - Release 1.1: denser tile and smaller die
+   * - tile at 75%
+     - cor_tile
+     - routed, final timing
+     - +24.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 1546, 79%
+     - Release 1.1: denser tile and smaller die
+   * - tile at 80%
+     - cor_tile
+     - routed, final timing
+     - +11.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 1550, 84%
+     - Release 1.1: denser tile and smaller die
+   * - tile at 85%
+     - cor_tile
+     - routed, final timing
+     - +6.6
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 1548, 89%
+     - Release 1.1: denser tile and smaller die
+   * - top, 6 um channels, strip at 60%
+     - chabahar_cor
+     - placement (level counters in the spine)
+     - -2849.4
+     - --
+     - -51.3 (SS)
+     - --
+     - --
+     - 40,184 in the core, 71%
+     - Release 1.1: denser tile and smaller die
+   * - top, 6 um channels, strip at 50%
+     - chabahar_cor
+     - clock tree (hold repair stopped)
+     - +2.0
+     - 0
+     - -68.9 (SS)
+     - --
+     - --
+     - --
+     - Release 1.1: denser tile and smaller die
+   * - top, 6 um channels, strip at 45%
+     - chabahar_cor
+     - clock tree (hold repair stopped)
+     - -10.9
+     - -26.0
+     - -60.1 (SS)
+     - --
+     - --
+     - --
+     - Release 1.1: denser tile and smaller die
+   * - top, 6 um channels, strip at 40%
+     - chabahar_cor
+     - routed (shorts at the tiles' edges)
+     - +29.1
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 8 (272 at the notch left out)
+     - --
+     - Release 1.1: denser tile and smaller die
+   * - top, 7.776 um channels
+     - chabahar_cor
+     - routed (an M8 strap by the notch)
+     - +48.5
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 1 (272 at the notch left out)
+     - --
+     - Release 1.1: denser tile and smaller die
+   * - release 1.1
+     - cor_tile
+     - clean make signoff from RTL, hand-off, whole sign-off (SIGNOFF PASS), release run
+     - +28.3 (sign-off, SS)
+     - 0
+     - +9.2 (FF, sign-off)
+     - 0
+     - 0; sign-off drc 0
+     - 1534, 78.7% routed
+     - Release 1.1: denser tile and smaller die
+   * - release 1.1
+     - chabahar_cor
+     - clean make signoff from RTL, hand-off, whole sign-off (SIGNOFF PASS), release run
+     - +160.6 (sign-off, SS)
+     - 0
+     - +11.6 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out); sign-off drc 0
+     - 3,132 own cells
+     - Release 1.1: denser tile and smaller die

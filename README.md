@@ -8,56 +8,77 @@ and a top level (`chabahar_cor`) with four 256x64 SRAMs accumulates the
 tiles' dumps over integrations of 1 to 16,384 dumps and serves them over
 AXI4-Lite.
 
-![The routed top level: the 4x4 tile array, the west spine, the south strip with its four SRAMs, and the notch](doc/figures/chabahar_cor_routed.png)
+![The routed top level of release 1.1: the 4x4 tile array, the west spine, the south strip with its four SRAMs, and the notch](doc/figures/chabahar_cor_routed.png)
 
-The picture is the routed top from `make picture-routed LEVEL=chabahar_cor`;
-made again from the build of 2f17a5d, it is the same file byte for byte.
-The routed tile is in doc/figures/cor_tile_routed.png.
+The picture is the routed top of release 1.1 from `make picture-routed
+LEVEL=chabahar_cor`, on a build whose DEFs equal those of the clean run
+at 138c2d5 byte for byte. The routed
+tile is in doc/figures/cor_tile_routed.png; release 1.0's pictures are
+kept as doc/figures/chabahar_cor_routed_1.0.png and
+doc/figures/cor_tile_routed_1.0.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off at commit 2f17a5d, from one clean `make signoff`
-(a fresh checkout, an empty build folder): the tile and the top rebuilt
-from RTL to GDS and hand-off views, SIGNOFF PASS at each level with the
-outline goals in, and every own check passing (17 steps, 0 failed). The
-release run of each level at the same commit passed too:
+Release 1.1 takes the tile from 60% to 75% utilization and the channels
+from 10 um to 7.776 um, at the same clock, function, RTL and constraints.
+The top's bounding box falls from 76,330.6 um2 to 62,473.8 um2 (18.2%).
+It is signed off at commit 138c2d5, from one clean `make signoff
+SIGNOFF_FLAGS=--record` (a fresh checkout, an empty build folder): both
+levels rebuilt from RTL to GDS and hand-off views, SIGNOFF PASS at each
+level, and every own check passing (18 steps, 0 failed). The release run of each
+level at the same commit:
 
     SIGNOFF PASS cor_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS chabahar_cor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after 2f17a5d change only the CI target (599e359), documents,
-and runs/signoff.csv, whose one changed row (the tile's power, 5.50568 mW)
-the `--record` run at 2f17a5d wrote and the release runs compared against. The runs record "Closure
-at one commit and release 1.0" keeps the step summary, the reports' last
-lines, the release verdicts and what stayed open. Chip integration takes
-the views that `make handoff` builds; they are described, with the
-placement, pins, clocking, resets, power and scan, in doc/integration.rst.
+The runs record "Release 1.1: denser tile and smaller die" keeps the
+tries that set the density and the channels, the step summary, the
+reports' last lines, a table of 1.0 against 1.1 and what stays open. The
+implementation plan derives the sizes ("Outline goals", "Channels"), and
+the design review lists the findings on the changed plan (R3-1 to R3-9,
+H-6 to H-8). Chip integration takes the views that `make handoff` builds,
+described in doc/integration.rst.
+
+The commits after 138c2d5 change only documents, the pictures, and
+runs/signoff.csv, whose rows the `--record` run at 138c2d5 wrote and the
+release runs compared against. Release 1.0's outline still builds with
+`make ... OUTLINE=1.0`; at that setting the DEFs of both levels are those
+of release 1.0.
+
+## Release history
+
+| release | commit | tile die | top bounding box | tile utilization (floorplan, routed) | channels | record |
+|---|---|---|---|---|---|---|
+| 1.0 | 2f17a5d | 2,673.4 um2 (51.570 x 51.840 um) | 76,330.6 um2 (254.232 x 300.240 um) | 60.0%, 63.2% | 10 um | Closure at one commit and release 1.0 |
+| 1.1 | 138c2d5 | 2,159.1 um2 (46.224 x 46.710 um) | 62,473.8 um2 (223.560 x 279.450 um) | 75.0%, 78.7% | 7.776 um | Release 1.1: denser tile and smaller die |
 
 ## Targets and results
 
 Every figure below comes from `make signoff SIGNOFF_FLAGS=--record` at
-commit 2f17a5d (runs record "Closure at one commit and release 1.0").
-Figures marked *estimate* rest on the SRAM's typical-only view.
+commit 138c2d5 (runs record "Release 1.1: denser tile and smaller die").
+Figures marked *estimate* rest on the SRAM's typical-only view. Release
+1.0's figures are in its record and in the before-and-after table there.
 
-| target | limit | measured | run |
+| target | limit | measured (1.1) | run |
 |---|---|---|---|
-| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | tile +9.2 ps setup (SS), +8.4 ps hold (FF); top +135.0 ps setup (SS), +7.5 ps hold (FF); the top's paths through the SRAMs are an estimate | tile and top sign-off |
-| outline, cor_tile | at most 2,675 um2 | 2,673.4 um2 (51.570 x 51.840 um) | tile sign-off, goals |
-| outline, chabahar_cor | at most 76,335 um2 | 76,330.6 um2 (254.232 x 300.240 um box, notched) | top sign-off, goals |
+| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | tile +28.3 ps setup (SS), +9.2 ps hold (FF); top +160.6 ps setup (SS), +11.6 ps hold (FF); the top's paths through the SRAMs are an estimate | tile and top sign-off |
+| margins kept from 1.0 | tile +9.2 / +8.4 ps, top hold +7.5 ps | kept: tile +28.3 / +9.2 ps, top hold +11.6 ps | tile and top sign-off |
+| tile utilization at the floorplan | at least 70% (release 1.1) | 75.0% (78.7% routed) | tile sign-off, make check-slvt |
+| outline, cor_tile | locked goal 2,675 um2 | 2,159.1 um2 (46.224 x 46.710 um, near square) | tile sign-off, goals |
+| outline, chabahar_cor | at most 69,000 um2 (release 1.1); locked goal 76,335 um2 | 62,473.8 um2 (223.560 x 279.450 um box, notched) | top sign-off, goals |
+| channels between the tiles | at most 10 um | 7.776 um, all equal | make check-floorplan |
+| notch | about a quarter of the width, a seventh of the height | 55.350 x 37.800 um, 0.248 and 0.135 | make check-floorplan |
 | throughput, complex products a cycle | at least 512 | 512 | top sign-off, goals |
-| lags per tile | 24 to 32 | 32 | first synthesis |
-| tile size | 20,000 cells (estimate) | 8,760 synthesized, 9,330 placed; LAGS kept at 32 | tile sign-off |
-| top's own cells | 24,000 (twice the estimate) | 14,305 synthesized | top sign-off |
-| tile utilization | 60% at the start | 60.0% at the floorplan, 63.2% routed | tile sign-off |
-| SLVT share of all cells | at most 28% | 4.94% (16 tiles and the top) | make check-slvt |
+| SLVT share of all cells | at most 28% | 6.54% (16 tiles and the top) | make check-slvt |
 | paired pins across the channels | aligned | 264 of 264 aligned | make check-pairs |
-| insertion delay, core_clk / axi_clk | 595 / 714 ps | 447.5 / 451.6 ps at SS, 285.4 / 285.5 ps at FF, tiles included | make check-clock |
-| clock skew across the hierarchy | 100 ps | 85.9 ps at SS, 54.1 ps at FF on core_clk | make check-clock |
-| flat timing across the hierarchy | no negative slack | worst setup +151.6 ps (SS, tile to top), worst hold +16.8 ps (FF, top to tile) | make check-flat |
-| hand-off timing models | at most 5 ps optimistic (own check) | pessimistic at every corner: by up to 4.4 ps on setup and 12.8 ps on hold | make check-handoff |
-| power over the workload | no limit stated; reported | tile 5.51 mW; top 119.4 mW, *estimate* | tile and top sign-off |
-| static IR drop, tile share | 0.5% | 0.187% | tile sign-off |
-| static IR drop, top share | 2.5% | 1.67%, fed at the 50 um bumps, *estimate* | top sign-off |
+| insertion delay, core_clk / axi_clk | 595 / 714 ps | 434.1 / 435.8 ps at SS, 273.7 / 271.5 ps at FF, tiles included | make check-clock |
+| clock skew across the hierarchy | 100 ps | 39.7 ps at SS, 28.5 ps at FF on core_clk | make check-clock |
+| flat timing across the hierarchy | no negative slack | worst setup +173.5 ps (SS, tile to top), worst hold +21.1 ps (FF, top to tile) | make check-flat |
+| hand-off timing models | at most 5 ps optimistic (own check) | at most 0.1 ps optimistic (setup into the tiles at TT), else pessimistic by up to 3.2 ps on setup and 14.7 ps on hold | make check-handoff |
+| power over the workload | reported, 1.0 against 1.1 | tile 5.51 mW (1.0: 5.51); top 119.7 mW (1.0: 119.4), *estimate* | tile and top sign-off |
+| wirelength | reported | tile 23,282 um (1.0: 24,542); top 166,730 um (1.0: 163,508) | tile and top sign-off |
+| static IR drop, tile share | 0.5% | 0.220% VDD, 0.246% VSS | tile sign-off |
+| static IR drop, top share | 2.5% | 1.32% VDD, 2.01% VSS, fed at the 1.1 bumps, *estimate* | top sign-off |
 | scan chains | every chain shifts | 8 chains, 8,736 x 4, 1,409, 1,410, 1,410 and 138 flops, every bit matched | make check-scan |
 | control outputs after reset | never unknown | 9 of 9 known | make check-xprop |
 | coverage, lines and branches | 90% | top 99.5% and 98.8%; tile 100% and 100% | sign-off |
@@ -67,51 +88,47 @@ Figures marked *estimate* rest on the SRAM's typical-only view.
 
 ## Status
 
-Closed, at commit 2f17a5d:
+Closed, at commit 138c2d5:
 
-- Both levels are implemented at full size, LAGS = 32, routed to GDS at
-  941 ps, and signed off from one clean `make signoff`: SIGNOFF PASS for
-  `cor_tile` (27 checks) and `chabahar_cor` (29 checks), in both modes at
-  the slow, typical and fast corners, with DRC, LVS, levels, power, drop
-  and the outline goals.
-- Every own check passes in the same run: floorplan at both levels,
-  paired pins, SLVT share, insertion delay and skew, flat timing across
-  the hierarchy, the hand-off read-back, the top's abstract (no shape in
-  the notch), scan shift, the four-state reset, and the self-tests of
-  these checks.
-- Hand-off views: GDS, LEF, routed netlists with scan, resolved SDC per
-  mode, Liberty and SPEF per corner for both levels, with a manifest
-  (`make handoff`), read back by `make check-handoff`.
-- Mutant survivors: the top's survivor 5 (a discarded readout written
-  into the active buffer) is caught by the bench's count of SRAM writes;
-  the tile's five (a lag's shadow clock gate enabled in every cycle) by
-  the bench's shadow clock count, which runs in a second build of the
-  bench (see Open).
-- The bench's twelve runs pass on the RTL and on the synthesized and
-  routed netlists (sign-off gatesim).
-- CI (`make ci`, 14 steps, about 21 minutes) passes from a clean clone
-  at commit 599e359.
+- Release 1.1 is the default build. Both levels are routed to GDS at
+  941 ps and signed off from one clean `make signoff`: SIGNOFF PASS for
+  `cor_tile` (27 checks) and `chabahar_cor` (29 checks), in both
+  modes at the slow, typical and fast corners, with DRC, LVS, levels,
+  power, drop and the outline goals, and the release run of each level
+  passes.
+- Every own check passes in the same run: floorplan at both levels (now
+  with the 1.1 plan's utilization, clock sites one channel square and no
+  M5 supply strap across a tile's pin field), the supply feed points
+  against the build's bumps, paired pins, SLVT share and tile
+  utilization, insertion delay and skew, flat timing across the
+  hierarchy, the hand-off read-back, the top's abstract, scan shift, the
+  four-state reset, and the self-tests of these checks.
+- Supply straps and bump pads keep 1 um or more from the notch's edges
+  on every layer.
+- The shift clock is stated as 100 MHz (10,000 ps) in the constraints'
+  comments and the notes.
 
 Open:
 
-- Sign-off's drc checks 162 of the top's 806 windows; the others were
+- Sign-off's drc checks 129 of the top's 644 windows; the others were
   not checked by it.
-- The shadow clock count makes the lag too large for the simulator to
-  inline, which halves the bench's speed, so it runs in a second build
-  of the bench (the tile's extra bench, workload and back-to-back
-  readouts, run by the tile's coverage and mutant checks and by CI) and
-  not in the main one. A release counts only the main
-  bench, and there the tile's five shadow-gate mutants survive (control
-  mutants 15 of 20, bar 14; the tile's release run lists them). The count runs on the RTL only: gate-level
-  runs replace the kit's clock gate with their own logic.
+- At a release only the main bench counts, and there the tile's five
+  shadow-gate mutants survive (control mutants 15 of 20, bar 14); the
+  shadow clock count that catches them runs in a second build of the
+  bench, on the RTL only.
 - The SRAM has a typical view only: the top's timing through the macros,
   its power and its drop are estimates.
-- Margins are thin: the tile signs off with +9.2 ps setup and +8.4 ps
-  hold, and the top with +7.5 ps hold at FF.
+- The top's VSS drop rose from 1.37% to 2.01% of its 2.5% share, over
+  the same bumps at a 50 um pitch on a smaller die.
+- Power and wirelength did not fall: the tile's wires are 5% shorter but
+  its power is the same, and the top's wires are 2% longer, with the hold
+  buffers that its ECO adds.
+- The SRAM clock aims at a 50 ps lead and gets 25 ps on the routed top,
+  because the tree's nets near the target are a buffer's delay apart.
 - The router's own final check leaves out 272 markers where the 136
-  notch-edge pins meet the notch, which it reads as an obstruction; only
-  Short and end-of-line spacing markers at those pins are left out, and
-  sign-off's routing check passes.
+  notch-edge pins meet the notch, as in 1.0; only Short and end-of-line
+  spacing markers at those pins are left out, and sign-off's routing
+  check passes. The new outline still needs the filter.
 - The top's LEF states its SIZE as the bounding box (LEF has no notched
   outline); its obstructions leave the notch free.
 
@@ -126,7 +143,7 @@ versions and which of them runs each step are in tools/README.rst.
 |---|---|
 | doc/interface.rst | the specification: ports, registers, sample indices, windows, integrations, strobes, resets, the tile interface |
 | doc/plan.rst | the implementation plan: structure, sizes, floorplan, clocking, budgets, scan plan |
-| doc/design_review.rst | the review findings DR-1 to DR-9, later findings, the second review's cases R2-1 to R2-5, the findings on the closure and hand-off H-1 to H-5, and the runs that cover them |
+| doc/design_review.rst | the review findings DR-1 to DR-9, later findings, the second review's cases R2-1 to R2-5, the findings on the closure and hand-off H-1 to H-6, the review of the 1.1 outline R3-1 to R3-9 with H-7 and H-8, and the runs that cover them |
 | doc/integration.rst | the integration notes for the chip: placement, pins, clocking, resets, power, scan and the hand-off views |
 | runs/ | the run table (runs/index.rst) and a record of each run that decided something |
 | tools/README.rst | the team tools, their versions and which tool runs each step |
@@ -158,6 +175,8 @@ and the ASAP7 kit under `$FLOW_HOME` and `$PDK_ROOT`.
     make check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop
     signoff run signoff/cor_tile.toml    # whole sign-off of one level
     make signoff                         # both levels to GDS and hand-off, both sign-offs, every own check
+    make signoff OUTLINE=1.0             # the same for release 1.0's outline
+    make bump-sources                    # the top's supply feed points for its sign-off, from its bumps
 
 The test command is `make ci` (run by `.ci/run`). Results go to `build/`,
 which is not committed; each stage reruns only when the content of its
