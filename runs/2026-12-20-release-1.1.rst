@@ -210,9 +210,9 @@ fast FF     tile to top  326.5   328.1   -1.5    34.5    38.3    -3.8
 The models are at most 0.1 ps optimistic (setup into the tiles at TT)
 and otherwise pessimistic; the check fails beyond 5 ps.
 
-CI from a clean clone at 60303a9, whose flow, checks and configuration
-are those of 138c2d5 (``.ci/run``, empty HOME): 14 passed, 0 failed, in
-about 20 minutes. The pictures in doc/figures were drawn from a build
+CI from clean clones at 60303a9 and at bf8e6f7, whose flow, checks and
+configuration are those of 138c2d5 (``.ci/run``, empty HOME): 14 passed,
+0 failed each time, in about 20 minutes. The pictures in doc/figures were drawn from a build
 whose DEFs equal the clean run's byte for byte. At ``OUTLINE=1.0`` the
 flow of 138c2d5 wrote DEFs of both levels equal to release 1.0's.
 

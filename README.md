@@ -107,6 +107,8 @@ Closed, at commit 138c2d5:
   on every layer.
 - The shift clock is stated as 100 MHz (10,000 ps) in the constraints'
   comments and the notes.
+- CI (`make ci`, 14 steps, about 20 minutes) passes from a clean clone
+  at bf8e6f7, whose flow, checks and configuration are those of 138c2d5.
 
 Open:
 
