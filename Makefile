@@ -59,11 +59,30 @@ MACROS_chabahar_cor := fakeram_256x64
 BLOCKS_chabahar_cor := cor_tile
 PICTURE_SUPPLY_chabahar_cor := hidden
 
+# Release 1.2 is ECO 1 on the routed top of release 1.1. Its patches in eco/
+# are applied to a copy of the sources in ECO_SRC. The ECO level synthesizes
+# that copy and changes a copy of the routed top (flow/eco.tcl), in a build
+# folder of its own, with the top's settings and constraints.
+ECO_LEVEL := chabahar_cor_eco1
+ECO_SRC := build/$(ECO_LEVEL)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_START := build/chabahar_cor/final.odb
+# inputs held in both netlists while the patch compares them
+ECO_HELD := scan_en=0,test_mode=0
+TOP_chabahar_cor_eco1 := chabahar_cor
+CLOCKS_chabahar_cor_eco1 := clk axi_clk
+BLACKBOXES_chabahar_cor_eco1 := cor_tile
+MACROS_chabahar_cor_eco1 := fakeram_256x64
+BLOCKS_chabahar_cor_eco1 := cor_tile
+PICTURE_SUPPLY_chabahar_cor_eco1 := hidden
+SDC_LEVEL_chabahar_cor_eco1 := chabahar_cor
+
 # RTL from the level's design description where there is one
 DESIGN_JSON_cor_tile := designs/cor_tile.json
 DESIGN_JSON_chabahar_cor := design.json
 RTL_LIST_cor_tile := rtl/cor_pkg.sv rtl/clock_gate.sv rtl/cor_lag.sv rtl/cor_tile.sv
 RTL_LIST_chabahar_cor := rtl/cor_pkg.sv $(filter-out rtl/cor_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_LIST_chabahar_cor_eco1 := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(RTL_LIST_$(LEVEL)))
 
@@ -79,12 +98,13 @@ BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS_$(LEVEL)),build/$(block)/$(block)_fa
 CORNER_slow := SS
 CORNER_typical := TT
 CORNER_fast := FF
-MODE_SDC := $(wildcard constraints/$(LEVEL).*.sdc)
-MODES := $(patsubst constraints/$(LEVEL).%.sdc,%,$(MODE_SDC))
+SDC_LEVEL := $(or $(SDC_LEVEL_$(LEVEL)),$(LEVEL))
+MODE_SDC := $(wildcard constraints/$(SDC_LEVEL).*.sdc)
+MODES := $(patsubst constraints/$(SDC_LEVEL).%.sdc,%,$(MODE_SDC))
 
-FLOW_COMMON := flow/open.tcl flow/asap7.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).func.sdc $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_COMMON := flow/open.tcl flow/asap7.tcl flow/$(LEVEL).tcl constraints/$(SDC_LEVEL).func.sdc $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan place cts route final views handoff gds picture-routed bumps power ir picture equiv clean FORCE
+.PHONY: eco-src all synth floorplan place cts route final views handoff gds picture-routed bumps power ir picture equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -120,7 +140,7 @@ endef
 # synthesis
 export SYNTH_TOP := $(TOP_$(LEVEL))
 export SYNTH_RTL := $(RTL_FILES)
-export SYNTH_SDC := constraints/$(LEVEL).func.sdc
+export SYNTH_SDC := constraints/$(SDC_LEVEL).func.sdc
 export SYNTH_LIBS := $(SLOW_LIB_FILES) $(MACRO_LIBS)
 export SYNTH_LEFS := $(LEF_FILES)
 export SYNTH_DONT_USE
@@ -134,6 +154,22 @@ $(BUILD)/synth.key: FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	@rm -rf $(BUILD)/synth_stages
 	$(call run,synth,$(SYNTH) $(SYNTH_SCRIPT))
+
+# the ECO's copy of the sources with its patches, made again when a source
+# or a patch changes
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv tests/*.sv) $(ECO_PATCHES) scripts/eco_design.py
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	@python3 scripts/eco_design.py $(ECO_SRC)
+	@touch $@
+	@echo "$(ECO_LEVEL): sources patched by $(notdir $(ECO_PATCHES))"
+
+ifeq ($(LEVEL),$(ECO_LEVEL))
+$(BUILD)/synth.key: $(ECO_SRC)/applied
+endif
 
 # every mode's constraints read on the netlist without a fault
 $(BUILD)/constraints.key: $(BUILD)/synth.key $(BLOCK_LEFS) FORCE
@@ -169,7 +205,28 @@ $(BUILD)/place.key: $(BUILD)/floorplan.key FORCE
 $(BUILD)/place.odb: $(BUILD)/place.key | $(BUILD)/floorplan.odb
 	$(call run,place,$(PNR) flow/place.tcl)
 
-# clock tree, routing and the routed level's final state
+# clock tree, routing and the routed level's final state; the ECO level
+# has its ECO stage in their place
+ifeq ($(LEVEL),$(ECO_LEVEL))
+$(BUILD)/route.key: $(BUILD)/constraints.key $(ECO_START) FORCE
+	$(call key,$< $(ECO_START) $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/scan_check.tcl scripts/eco_patch.py)
+
+$(BUILD)/route.odb: $(BUILD)/route.key | $(BUILD)/synth.v $(BUILD)/constraints.done
+	$(call run,eco_patch,python3 scripts/eco_patch.py --top $(TOP_$(LEVEL)) --start $(ECO_START:.odb=.v) --new $(BUILD)/synth.v \
+	    --liberty $(SLOW_LIB_FILES) $(foreach macro,$(MACROS_$(LEVEL)),--macro $(macro)=$(MACRO_LIB_$(macro))) \
+	    $(foreach block,$(BLOCKS_$(LEVEL)),--macro $(block)=build/$(block)/$(block)_slow.lib) \
+	    --held $(ECO_HELD) --inserted scan_out --edits $(BUILD)/eco.edits --summary $(BUILD)/eco.patch.json)
+	$(call run,eco,env ECO_START=$(ECO_START) $(PNR) flow/eco.tcl)
+
+$(BUILD)/final.key: $(BUILD)/route.key FORCE
+	$(call key,$< $(FLOW_COMMON) flow/corners.tcl flow/eco_final.tcl flow/router_markers.tcl flow/scan_check.tcl)
+
+$(ECO_START) $(ECO_START:.odb=.v): FORCE
+	@$(MAKE) --no-print-directory LEVEL=chabahar_cor final
+
+$(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/route.odb
+	$(call run,final,$(PNR) flow/eco_final.tcl)
+else
 $(BUILD)/cts.key: $(BUILD)/place.key $(BLOCK_FAST_LIBS) FORCE
 	$(call key,$< $(BLOCK_FAST_LIBS) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_check.tcl)
 
@@ -187,6 +244,7 @@ $(BUILD)/final.key: $(BUILD)/route.key FORCE
 
 $(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/route.odb
 	$(call run,final,$(PNR) flow/final.tcl)
+endif
 
 # supply bumps over a level fed from above, for the sign-off's power sources
 bumps: $(BUILD)/bumps.toml
@@ -223,7 +281,7 @@ VIEW_STAGE := $(if $(wildcard $(BUILD)/final.odb),final,place)
 
 views: $(foreach role,slow typical fast,$(BUILD)/$(TOP_$(LEVEL))_$(role).lib)
 
-$(BUILD)/$(TOP_$(LEVEL))_%.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl flow/corners.tcl constraints/$(LEVEL).func.sdc
+$(BUILD)/$(TOP_$(LEVEL))_%.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl flow/corners.tcl constraints/$(SDC_LEVEL).func.sdc
 	$(call run,views_$*,env CORNER=$(CORNER_$*) ROLE=$* VIEW_STAGE=$(VIEW_STAGE) $(PNR) flow/views.tcl)
 
 # everything the level above takes from the routed level, in $(BUILD)/handoff:
@@ -259,7 +317,7 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(BUILD)/final.odb flow/abstract.tcl scripts
 	$(call run,handoff_abstract,env HANDOFF_LEF=$@ $(PNR) flow/abstract.tcl)
 	@python3 scripts/check_abstract.py $@ $(BUILD)/final.def
 
-$(HANDOFF_DIR)/$(HANDOFF_NAME).%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl flow/corners.tcl constraints/$(LEVEL).%.sdc $(BLOCK_LIBS) $(BLOCK_FAST_LIBS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).%.sdc: $(BUILD)/final.odb flow/handoff_sdc.tcl flow/corners.tcl constraints/$(SDC_LEVEL).%.sdc $(BLOCK_LIBS) $(BLOCK_FAST_LIBS)
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run,handoff_sdc_$*,env MODE=$* HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl)
 
@@ -354,6 +412,7 @@ endef
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
 	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
+	$(call ci_step,eco_signoff_function,$(MAKE) eco-src && signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/$(ECO_LEVEL).function)
 	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(THREADS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
@@ -396,19 +455,25 @@ check-bump-sources:
 check-slvt:
 	@python3 scripts/check_slvt.py $(call latest,cor_tile,.def) $(call latest,chabahar_cor,.def) $(LEF_FILES)
 
+# The top that the checks across the levels read: release 1.1's, or the
+# ECO's with FLAT_TOP=chabahar_cor_eco1 (its logs then go to their own folder)
+FLAT_TOP ?= chabahar_cor
+CHECKS_DIR := build/checks$(if $(filter chabahar_cor,$(FLAT_TOP)),,/$(FLAT_TOP))
+
 # Flat timing of the top with the tiles inside, one run a corner: each
 # level's routed netlist and SPEF once its hand-off is written, else its
 # latest netlist with wires estimated from its DEF
-FLAT := build/checks/flat
-flat_routed = $(and $(wildcard build/$(1)/final.v),$(wildcard build/$(1)/$(1)_slow.spef),$(wildcard build/$(1)/$(1)_fast.spef))
-flat_env = $(foreach level,cor_tile chabahar_cor,$(if $(filter cor_tile,$(level)),TILE,TOP)_$(1)=$(call flat_$(1),$(level)))
+FLAT := $(CHECKS_DIR)/flat
+flat_routed = $(and $(wildcard build/$(1)/final.v),$(wildcard build/$(1)/$(TOP_$(1))_slow.spef),$(wildcard build/$(1)/$(TOP_$(1))_fast.spef))
+flat_env = $(foreach level,cor_tile $(FLAT_TOP),$(if $(filter cor_tile,$(level)),TILE,TOP)_$(1)=$(call flat_$(1),$(level)))
 flat_NETLIST = $(if $(call flat_routed,$(1)),build/$(1)/final.v,$(call latest,$(1),.v))
-flat_SPEF = $(if $(call flat_routed,$(1)),build/$(1)/$(1)_$$CORNER.spef,$(FLAT)/$(1).estimate.spef)
+flat_SPEF = $(if $(call flat_routed,$(1)),build/$(1)/$(TOP_$(1))_$$CORNER.spef,$(FLAT)/$(1).estimate.spef)
 flat_WIRES = $(if $(call flat_routed,$(1)),extracted,estimated)
 FLAT_ENV = $(call flat_env,NETLIST) $(call flat_env,SPEF) $(call flat_env,WIRES)
-FLAT_ESTIMATES = $(foreach level,cor_tile chabahar_cor,$(if $(call flat_routed,$(level)),,$(FLAT)/$(level).estimate.spef))
+FLAT_ESTIMATES = $(foreach level,cor_tile $(FLAT_TOP),$(if $(call flat_routed,$(level)),,$(FLAT)/$(level).estimate.spef))
 ESTIMATE_LEFS_cor_tile :=
 ESTIMATE_LEFS_chabahar_cor := build/cor_tile/cor_tile.lef $(MACRO_LEF_fakeram_256x64)
+ESTIMATE_LEFS_chabahar_cor_eco1 := $(ESTIMATE_LEFS_chabahar_cor)
 
 $(FLAT)/%.estimate.spef: FORCE
 	@mkdir -p $(FLAT)
@@ -434,19 +499,20 @@ check-flat: $(FLAT_ESTIMATES)
 # paths across the tiles' boundaries. HANDOFF_DAMAGE replaces a file
 # (TOP_SDC_func=...) for the check's own test.
 check-handoff:
-	@python3 scripts/run_check.py check-handoff build/checks/handoff.log --timeout 1200 --each CORNER=slow,typical,fast -- \
-	    sh -c 'env CHECK=check-handoff $(HANDOFF_DAMAGE) $(PNR) scripts/check_handoff.tcl'
+	@python3 scripts/run_check.py check-handoff $(CHECKS_DIR)/handoff.log --timeout 1200 --each CORNER=slow,typical,fast -- \
+	    sh -c 'env CHECK=check-handoff TOP_HANDOFF=build/$(FLAT_TOP)/handoff $(HANDOFF_DAMAGE) $(PNR) scripts/check_handoff.tcl'
 
 # the abstracts that the hand-off holds against their dies' notches
 check-abstract:
-	@status=0; for level in cor_tile chabahar_cor; do \
-	    python3 scripts/check_abstract.py build/$$level/handoff/$$level.lef build/$$level/final.def || status=1; \
+	@status=0; for level in cor_tile $(FLAT_TOP); do \
+	    name=$$(echo $$level | sed 's/_eco1$$//'); \
+	    python3 scripts/check_abstract.py build/$$level/handoff/$$name.lef build/$$level/final.def || status=1; \
 	done; exit $$status
 
 # scan shift through the top's latest netlist with the tile's in every instance
 check-scan:
-	@python3 scripts/run_check.py check-scan build/checks/scan.log --timeout 600 -- \
-	    env SIM_GATES="$(SIM_GATES)" python3 scripts/check_scan.py $(call latest,chabahar_cor,.v) $(call latest,cor_tile,.v)
+	@python3 scripts/run_check.py check-scan $(CHECKS_DIR)/scan.log --timeout 600 -- \
+	    env SIM_GATES="$(SIM_GATES)" python3 scripts/check_scan.py $(call latest,$(FLAT_TOP),.v) $(call latest,cor_tile,.v)
 
 # four-state run of the RTL top through both resets
 check-xprop:
@@ -456,6 +522,23 @@ check-xprop:
 check-selftest:
 	env SIM_GATES="$(SIM_GATES)" SIM_RTL="$(SIM_RTL)" python3 scripts/check_selftest.py $(CHECKS)
 
+# The ECO's [frozen] exceptions, written from the start's and the final
+# DEF into its sign-off configuration, and checked against them
+ECO_CONFIG := signoff/$(ECO_LEVEL).toml
+
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_START:.odb=.def) build/$(ECO_LEVEL)/final.def $(ECO_CONFIG)
+
+check-eco-frozen:
+	@python3 scripts/eco_frozen.py $(ECO_START:.odb=.def) build/$(ECO_LEVEL)/final.def $(ECO_CONFIG) --check
+
+# four-state run of the ECO's RTL top with its patched bench
+check-eco-xprop: $(ECO_SRC)/applied
+	@python3 scripts/run_check.py check-xprop build/checks/$(ECO_LEVEL)/xprop.log --timeout 300 -- \
+	    env SIM_RTL="$(SIM_RTL)" python3 scripts/check_xprop.py --design $(ECO_SRC)/design.json \
+	    --bench $(ECO_SRC)/tests/xprop_tb.sv --work build/checks/$(ECO_LEVEL)/xprop
+
+.PHONY: eco-frozen check-eco-frozen check-eco-xprop check-eco-count
 .PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
 # Sign-off of both levels from a clean checkout: each level to its GDS and
@@ -479,6 +562,26 @@ define signoff_step
 
 endef
 
+# The sign-off runs of release 1.1's top and of the ECO's top, side by
+# side, each with its own log and summary line
+define signoff_tops
+	@start=$$(date +%s); \
+	signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor \
+	    > $(SIGNOFF_LOGS)/top_signoff.log 2>&1 & top=$$!; \
+	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL) \
+	    > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 & eco=$$!; \
+	for step in top_signoff:$$top eco_signoff:$$eco; do \
+	    name=$${step%%:*}; \
+	    if wait $${step##*:}; then result=PASS; else result=FAIL; fi; \
+	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1); \
+	    echo "$$result $$name ($$(( $$(date +%s) - start )) s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
+	    if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/$$name.log | sed 's/^/    /'; fi; \
+	done
+endef
+
+# the ECO's own checks, and those across the levels on the ECO's top
+ECO_CHECKS := check-eco-frozen check-clock check-flat check-handoff check-abstract check-scan check-eco-xprop check-eco-count
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
 	@echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown), flags '$(SIGNOFF_FLAGS)'" | tee -a $(SIGNOFF_LOGS)/summary
@@ -488,7 +591,9 @@ signoff:
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
-	$(call signoff_step,top_signoff,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor)
+	$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL))
+	$(foreach check,$(ECO_CHECKS),$(call signoff_step,eco_$(check),$(MAKE) $(check) FLAT_TOP=$(ECO_LEVEL)))
+	$(signoff_tops)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOGS)/summary; test $$failed -eq 0
 

@@ -45,7 +45,7 @@ port               dir  width   clock     function
 ``s_axi_b*``       out  2+1     axi_clk   ``bresp``, ``bvalid``; in ``bready``
 ``s_axi_ar*``      in   13+1    axi_clk   ``araddr[12:0]``, ``arvalid``; out ``arready``
 ``s_axi_r*``       out  32+2+1  axi_clk   ``rdata``, ``rresp``, ``rvalid``; in ``rready``
-``irq``            out  1       axi_clk   buffer ready interrupt, active high level
+``irq``            out  1       axi_clk   result ready or data lost, active high level
 ``scan_en``        in   1       static    scan shift enable, low in functional mode
 ``test_mode``      in   1       static    bypasses the reset synchronizers, low in functional mode
 ``scan_in``        in   8       shift     scan chain inputs
@@ -151,6 +151,15 @@ flip ``SEQ`` increments and ``STATUS.READY`` is set, which raises
 ``irq`` when ``CTRL.IRQ_EN`` is set. Software reads the buffer and the
 counts, then writes ``RELEASE``, which clears ``STATUS.READY``.
 
+Each dropped integration sets ``STATUS.OVERRUN`` and adds one to
+``DROPPED``, whether OVERRUN was already set or not. The count stops at
+0xFFFF. With ``CTRL.OVERRUN_IRQ_EN`` set, OVERRUN also raises ``irq``, so
+that software learns of a loss at once and reads from ``DROPPED`` how many
+integrations were lost. ``irq`` is the level (READY and IRQ_EN) or
+(OVERRUN and OVERRUN_IRQ_EN), registered on ``axi_clk``: it follows a
+change of any of the four at the next ``axi_clk`` edge. ``DROPPED`` and
+``CTRL.OVERRUN_IRQ_EN`` come with release 1.2.
+
 A dropped integration changes neither buffer, ``COUNT`` nor ``SEQ``, and
 the next integration overwrites the active buffer. The finished buffer
 and ``COUNT`` therefore always belong to the same integration, the one
@@ -197,13 +206,17 @@ read-only or unlisted addresses answer SLVERR and change nothing.
 address        name     access  contents
 =============  =======  ======  ===========================================
 0x000          ID       RO      0x434F0000 + LAGS
-0x004          CTRL     RW      bit 0 ENABLE, bit 1 ALIGN, bit 2 IRQ_EN
+0x004          CTRL     RW      bit 0 ENABLE, bit 1 ALIGN, bit 2 IRQ_EN,
+                                bit 3 OVERRUN_IRQ_EN (from release 1.2)
 0x008          DUMPS    RW      bits [13:0]: dumps per integration minus 1
 0x00C          STATUS   RO/W1C  bit 0 READY, bit 1 OVERRUN, bit 2 ABANDONED,
                                 bit 3 BUSY
 0x010          RELEASE  WO      writing bit 0 high releases the finished
                                 buffer; reads 0
 0x014          SEQ      RO      flips since the core reset, 32 bits
+0x018          DROPPED  RO      bits [15:0]: integrations dropped since the
+                                core reset, held at 0xFFFF; bits [31:16]
+                                read 0 (from release 1.2)
 0x020 - 0x03C  THRESH   RW      bits [7:0]: threshold of stream 0 to 7
 0x100 - 0x1FC  COUNT    RO      level counts of the finished integration
 0x1000 -       BUFFER   RO      the finished buffer, 1,024 words
@@ -213,8 +226,9 @@ address        name     access  contents
 CTRL, DUMPS and THRESH reset to 0 with ``axi_rst_n``. READY is set at a
 flip and cleared by RELEASE. OVERRUN and ABANDONED are sticky and cleared
 by writing 1 to their bit. BUSY is high while an integration is in
-progress. Setting wins over clearing in the same cycle. STATUS and SEQ
-reset with ``rst_n``.
+progress. Setting wins over clearing in the same cycle. STATUS, SEQ and
+DROPPED reset with ``rst_n``. Clearing OVERRUN leaves DROPPED as it is,
+and DROPPED has no clear of its own.
 
 COUNT word i = 8 * stream + 4 * part + code holds the 25-bit count of
 level ``code`` (table above) of component ``part`` (0 real, 1 imaginary)
@@ -263,8 +277,8 @@ synchronizers. Each pin must stay low for at least 16 core cycles
 
 ``rst_n`` alone resets the core: the sample pipeline, the dump timer,
 the integration state, the accumulator, the counts, READY, OVERRUN,
-ABANDONED, BUSY, SEQ and the buffer selection. CTRL, DUMPS and THRESH are
-kept. The tiles have no reset and keep their sums; the hold and the
+ABANDONED, BUSY, SEQ, DROPPED and the buffer selection. CTRL, DUMPS and
+THRESH are kept. The tiles have no reset and keep their sums; the hold and the
 discarded first window flush them. While the core is in reset and for
 HOLD cycles after, the sample inputs are ignored. The strobe is ignored
 while the core is in reset and seen from edge 0 on, inside the hold too
@@ -274,7 +288,9 @@ while the core is in reset and seen from edge 0 on, inside the hold too
 the third ``axi_clk`` edge after it falls. The core keeps running, and
 since ENABLE is now low, a running integration is abandoned at the next
 boundary. ``rvalid``, ``bvalid``, ``irq``, ``arready``, ``awready`` and
-``wready`` are low from that third edge until the reset ends. As AXI
+``wready`` are low from that third edge until the reset ends. OVERRUN
+and DROPPED are kept, so with OVERRUN set ``irq`` stays low after the
+reset until software sets ``CTRL.OVERRUN_IRQ_EN`` again. As AXI
 resets master and slave together, a transfer still open at that edge is
 lost.
 
@@ -288,7 +304,7 @@ core behind it is in reset and none is left without its response:
    stood before the core reset.
 3. Once no accepted transfer still needs the core (a read's data is
    taken, a write has acted), the core enters reset, at the latest six
-   ``axi_clk`` cycles after ``rst_n`` falls. STATUS and SEQ then read 0,
+   ``axi_clk`` cycles after ``rst_n`` falls. STATUS, SEQ and DROPPED then read 0,
    and the finished buffer holds no result (see above).
 4. When ``rst_n`` rises the core leaves reset as stated under cycles and
    sample indices, and the readies rise again at the first ``axi_clk``
@@ -302,9 +318,12 @@ may fall on either phase of ``axi_clk``. Every signal that crosses between
 the two clocks is therefore a level or a request that the receiver takes
 once, so that no event depends on the phase:
 
-* Core to AXI: READY, OVERRUN, ABANDONED, BUSY, SEQ, the counts and the
-  buffer word are registers that hold their value for many cycles; ``irq``
-  follows READY, a level from the flip to the release.
+* Core to AXI: READY, OVERRUN, ABANDONED, BUSY, SEQ, DROPPED, the counts
+  and the buffer word are registers that hold their value for many
+  cycles. DROPPED changes only at a boundary, at most once in 1,024 core
+  cycles, and all its bits change at the same core edge. ``irq`` is
+  registered on ``axi_clk`` from READY and OVERRUN, levels that last until
+  software clears them, and from the two enables, which are AXI registers.
 * AXI to core: CTRL, DUMPS and THRESH are levels. RELEASE, the STATUS
   clears and a BUFFER read are requests one ``axi_clk`` cycle long, which
   the core sees on two of its edges and acts on once, at the first.
@@ -317,8 +336,14 @@ case                                             outcome
 ===============================================  ============================================
 AXI read of BUFFER or COUNT at a flip            the word of either the old or the new
                                                  result; the order is free
-RELEASE written at the boundary that decides     the order is free: the integration is kept
-an integration's fate                            or dropped
+RELEASE written at the boundary that decides     the order is free: the integration is kept,
+an integration's fate                            or dropped, which sets OVERRUN and counts
+                                                 in DROPPED
+AXI read of DROPPED at the boundary that drops   the old or the new count; the order is free
+STATUS W1C of OVERRUN in the cycle of a drop     OVERRUN stays set and the drop is counted
+write to DROPPED                                 SLVERR; DROPPED is unchanged
+CTRL write of OVERRUN_IRQ_EN while OVERRUN is    ``irq`` changes one ``axi_clk`` cycle after
+set, or W1C of OVERRUN while it is enabled       the write's ``bvalid`` rises
 strobe during a chain readout                    the readout stays whole; the shortened
                                                  window is discarded
 strobe inside the reset hold                     names e + STROBE like any other

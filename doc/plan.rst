@@ -436,6 +436,95 @@ The top joins segment 0 of row 3 to segment 1 of row 3 in the row above
 the array. No chain mixes the clocks or ends on a synchronizer's first
 stage.
 
+ECO 1: dropped integrations and the overrun interrupt
+----------------------------------------------------
+
+Release 1.2 adds ``DROPPED`` and ``CTRL.OVERRUN_IRQ_EN`` (see the
+specification) as a functional ECO on the routed top of release 1.1. The
+RTL, constraints and flow of 1.1 stay as they are, so make still builds
+1.1's databases, and both tiles' and the top's DEFs stay byte for byte
+those of 1.1's clean run. The change is a set of patches in ``eco/``, which
+make applies to a copy of the sources, and a stage of its own on a copy of
+the routed top, in ``build/chabahar_cor_eco1``. The tile, its views and its
+sign-off are 1.1's.
+
+How the patch is found
+~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesize the patched RTL whole, as for 1.1, and compare its netlist
+with the routed top's. Register names match (the layout keeps them), gate
+and net names do not. Both netlists are simulated on the same 65,536
+random patterns of every register, port and macro output, half uniform,
+a quarter with one bit in eight high and a quarter with one in eight low,
+so that wide decodes (an address, a count at its top) come up too
+(``scripts/eco_patch.py``). A register whose next state differs, or that
+the routed top lacks, is changed. Its fan-in cone is copied from the new
+netlist, cell by cell, until it reaches a net whose values a net of the
+routed top already has. A net that stays constant on every pattern (an
+enable of many conditions) is taken from the routed top only where the
+same function drives it from matching inputs, because a net there could
+differ from it where the patterns never go. Simulation only proposes the
+patch; sign-off's equivalence of the final netlist with the resynthesized
+one, and with the patched RTL, is the proof.
+
+On 1.1's own netlist against its routed top, the comparison finds no
+changed register. On the patched RTL it finds 17 new registers
+(``dropped[15:0]`` and ``overrun_irq_enable``) and 17 changed ones
+(``irq`` and ``s_axi_rdata[15:0]``, whose read mux gains the new word and
+the new CTRL bit). Their cones need 163 cells that the routed top lacks,
+and the rest of their inputs, 172 nets, come from the routed top.
+
+The stage
+~~~~~~~~~
+
+``flow/eco.tcl`` reads the routed top and applies the edits. The cones
+that the rewired registers no longer read are swept, cell by cell, as far
+back as a cell drives nothing else. Fill is taken out, every start cell is
+locked, and the new cells go into free sites near what they connect to
+(what a cell drives pulls three times as hard as what drives it, so that
+the copied read mux sits by the registers that it feeds). Each new flop is
+a scan flop of the same drive and flavour. It takes the clock leaf of its
+nearest sibling, a register of the same module on the same clock in the
+routed top, so no tree is built, and it joins that sibling's chain just
+before the flop that follows the sibling: the 16 counter flops go into
+chains 4 to 6 of ``core_clk`` and the enable into chain 7 of ``axi_clk``.
+Global routing then runs incrementally, with the wires of every net that a
+new, swept or rewired cell touches taken out, detailed routing follows,
+and fill goes back. The final stage (``flow/eco_final.tcl``) is the top's
+own, with its timing ECO, except that every cell left in place by the ECO
+stage is locked while the timing ECO legalizes.
+
+This is no metal-only change. 1.1 has no spare cells, so the new and
+resized cells change the base layers under them, and the touched nets are
+routed again on M2 to M7. The supply grid, the pins, the tiles, the SRAMs
+and the clock tree's buffers stay.
+
+Targets
+~~~~~~~
+
+The targets below were set from the comparison, which runs before any
+layout change. They are goals in the ECO's sign-off configuration, not
+limits.
+
+==========================================  ==========================================
+target                                      bound
+==========================================  ==========================================
+cells added (the cones' 163 cells and the   at most 2 x 180 = 360
+17 flops, 180 in all)
+start cells moved                           none but those the timing ECO resizes,
+                                            listed under [frozen] except
+tiles, SRAMs and the top's pins             unchanged
+hold at FF                                  at least +7.5 ps (1.0's margin; 1.1 has
+                                            +11.6 ps)
+setup at SS                                 not negative; reported against 1.1's
+                                            +160.6 ps with its worst paths
+==========================================  ==========================================
+
+The read paths from the level counters to ``s_axi_rdata`` cross from
+``core_clk`` to ``axi_clk`` with one core period, so the copied read mux
+sits on the top's tightest paths, and we expect setup to fall from 1.1's
+margin there.
+
 References
 ----------
 

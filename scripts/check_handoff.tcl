@@ -28,6 +28,10 @@ set kit [dict get {slow SS typical TT fast FF} $corner]
 set names {tile cor_tile top chabahar_cor}
 dict for {level name} $names {
     set dir($level) build/$name/handoff
+    # the ECO's top has a build folder of its own
+    if {$level eq "top" && [info exists ::env(TOP_HANDOFF)]} {
+        set dir($level) $::env(TOP_HANDOFF)
+    }
     set defaults [list LEF $name.lef NETLIST $name.v LIB ${name}_$corner.lib SPEF ${name}_$corner.spef]
     foreach mode $modes {
         lappend defaults SDC_$mode $name.$mode.sdc

@@ -18,6 +18,7 @@ BENCH = "tests/xprop_tb.sv"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--bench", default=BENCH, help="the four-state bench (the ECO's patched copy)")
     parser.add_argument("--replace", action="append", default=[],
                         help="FILE=COPY: simulate COPY in place of the design's FILE")
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/checks/xprop"))
@@ -38,7 +39,7 @@ def main():
             print(f"FAIL check-xprop: {original} is not among the design's files")
             return 1
         files[files.index(original)] = copy
-    files += MODELS + [BENCH]
+    files += MODELS + [args.bench]
     missing = [file for file in files if not pathlib.Path(file).exists()]
     if missing:
         print(f"FAIL check-xprop: no file {', '.join(missing)}")
