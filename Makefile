@@ -1,6 +1,8 @@
 # Chabahar-COR: synthesis and the physical flow, one level at a time.
 #
-#   make                          every result of both levels
+#   make                          every result of both levels and of ECO 1
+#   make final LEVEL=chabahar_cor_eco1
+#                                 release 1.2: ECO 1 on the routed 1.1 top
 #   make synth LEVEL=cor_tile     one stage of one level (synth, floorplan, place,
 #                                 cts, route, final)
 #   make picture                  the placed tile as doc/figures/cor_tile_placed.png
@@ -109,7 +111,8 @@ FLOW_COMMON := flow/open.tcl flow/asap7.tcl flow/$(LEVEL).tcl constraints/$(SDC_
 
 all:
 	$(MAKE) LEVEL=cor_tile handoff gds
-	$(MAKE) LEVEL=chabahar_cor place
+	$(MAKE) LEVEL=chabahar_cor handoff gds
+	$(MAKE) LEVEL=$(ECO_LEVEL) handoff gds
 
 synth: $(BUILD)/synth.v $(BUILD)/constraints.done
 floorplan: $(BUILD)/floorplan.odb
@@ -532,21 +535,41 @@ eco-frozen:
 check-eco-frozen:
 	@python3 scripts/eco_frozen.py $(ECO_START:.odb=.def) build/$(ECO_LEVEL)/final.def $(ECO_CONFIG) --check
 
+# The ECO starts from release 1.1's routed levels exactly: their DEFs and
+# the top's netlist equal those of 1.1's clean sign-off run
+ECO_START_SUMS ?= eco/start.sha256
+
+check-eco-start:
+	@if grep -v '^#' $(ECO_START_SUMS) | sha256sum --check --quiet -; then \
+	    echo "PASS check-eco-start: $$(grep -vc '^#' $(ECO_START_SUMS)) files equal release 1.1's"; \
+	else \
+	    echo "FAIL check-eco-start: the levels differ from release 1.1's ($(ECO_START_SUMS))"; exit 1; \
+	fi
+
+# DROPPED through its whole range, in a bench of the patched integration
+# control alone: 65,535 drops are too many for the top's bench
+ECO_COUNT_RTL ?= $(ECO_SRC)/rtl/integration_ctrl.sv
+
+check-eco-count: $(ECO_SRC)/applied
+	@python3 scripts/run_check.py dropped_count build/checks/$(ECO_LEVEL)/dropped_count.log --timeout 300 -- \
+	    $(SIM_RTL) $(ECO_SRC)/rtl/cor_pkg.sv $(ECO_COUNT_RTL) $(ECO_SRC)/tests/dropped_count_tb.sv --top dropped_count_tb
+
 # four-state run of the ECO's RTL top with its patched bench
 check-eco-xprop: $(ECO_SRC)/applied
 	@python3 scripts/run_check.py check-xprop build/checks/$(ECO_LEVEL)/xprop.log --timeout 300 -- \
 	    env SIM_RTL="$(SIM_RTL)" python3 scripts/check_xprop.py --design $(ECO_SRC)/design.json \
 	    --bench $(ECO_SRC)/tests/xprop_tb.sv --work build/checks/$(ECO_LEVEL)/xprop
 
-.PHONY: eco-frozen check-eco-frozen check-eco-xprop check-eco-count
+.PHONY: eco-frozen check-eco-frozen check-eco-start check-eco-xprop check-eco-count
 .PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
-# Sign-off of both levels from a clean checkout: each level to its GDS and
-# hand-off views, the sign-off command on the tile, the project's own checks
-# across the levels, and the sign-off command on the top. Every step runs,
-# each PASS or FAIL with its log in build/signoff/steps, and the target
-# fails if any step failed. SIGNOFF_FLAGS goes to both sign-off runs
-# (--record after a change that moves the figures, --release for a release).
+# Sign-off of every level from a clean checkout: the tile, release 1.1's
+# top and the ECO's top to their GDS and hand-off views, the sign-off
+# command on the tile, the project's own checks across the levels on each
+# top, and the sign-off command on both tops. Every step runs, each PASS or
+# FAIL with its log in build/signoff/steps, and the target fails if any
+# step failed. SIGNOFF_FLAGS goes to every sign-off run (--record after a
+# change that moves the figures, --release for a release).
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
@@ -580,7 +603,7 @@ define signoff_tops
 endef
 
 # the ECO's own checks, and those across the levels on the ECO's top
-ECO_CHECKS := check-eco-frozen check-clock check-flat check-handoff check-abstract check-scan check-eco-xprop check-eco-count
+ECO_CHECKS := check-eco-start check-eco-frozen check-clock check-flat check-handoff check-abstract check-scan check-eco-xprop check-eco-count
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
@@ -588,10 +611,10 @@ signoff:
 	$(call signoff_step,tile_handoff,$(MAKE) handoff gds LEVEL=cor_tile)
 	$(call signoff_step,tile_signoff,signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile)
 	$(call signoff_step,top_handoff,$(MAKE) handoff gds LEVEL=chabahar_cor)
+	$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL))
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
-	$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL))
 	$(foreach check,$(ECO_CHECKS),$(call signoff_step,eco_$(check),$(MAKE) $(check) FLAT_TOP=$(ECO_LEVEL)))
 	$(signoff_tops)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary); \

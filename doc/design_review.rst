@@ -435,3 +435,151 @@ the integration notes were measured from the routed 1.1 top.
      - ``make check-bump-sources`` in ``make signoff`` (fails when the
        committed list is not the build's bumps; seen to fail on a moved
        and on a dropped point)
+
+Review of ECO 1 (release 1.2)
+-----------------------------
+
+The changed specification (``DROPPED`` and ``CTRL.OVERRUN_IRQ_EN``) and
+the ECO's plan were given with the requirements alone to a reviewer who
+had not seen the design, the bench or the layout. The reviewer worked the
+cases below through them cycle by cycle, on both phases of ``axi_clk``
+against the core's edge 0, and found none of high severity. The cases
+found sound are listed after the table. No finding changed the RTL: the
+design already did what the sharper text now says, and the bench of the
+ECO checks each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - case
+     - outcome
+     - resolution
+     - covered by
+   * - R4-1
+     - A clear of OVERRUN acts at the first core edge that sees its
+       request, a mid-cycle edge of ``axi_clk``. With edge 0 on one phase
+       a drop at an ``axi_clk`` edge d is followed by the clear at d + 1:
+       OVERRUN ends low and ``irq`` never shows that drop, though it is
+       counted. On the other phase the two meet in one cycle and OVERRUN
+       stays set.
+     - medium; specified
+     - The specification states both outcomes, says that which one
+       happens near a boundary depends on the phase, so the order is
+       free, and has software read DROPPED after a clear, since a higher
+       count shows a drop that the clear may have hidden.
+     - bench ``+test=dr5``: five clears from 5 cycles before to 4 after a
+       drop, on both phases; every drop counted, OVERRUN set where the
+       clear met the drop
+   * - R4-2
+     - ``axi_rst_n`` alone inside the last window of an integration of
+       N = 1 with READY set. "Resets" said the running integration is
+       abandoned at the next boundary; rule 1 completes it there and
+       drops it.
+     - medium; text fixed
+     - "Resets" now says that the integration ends at the next boundary
+       under rule 1 if that is its scheduled end, else it is abandoned.
+       The RTL decides completion before abandonment.
+     - bench ``+test=resets`` (the AXI reset over a scheduled end)
+   * - R4-3
+     - "At the boundary" had no core edge, and a read had no sampling
+       edge, so a bench could not judge a read of DROPPED near a drop or
+       the time of ``irq``.
+     - medium; text fixed
+     - OVERRUN and DROPPED change together at core edge b + 1. A register
+       read takes its value at the ``axi_clk`` edge that ends the cycle
+       after its AR handshake (its data edge), and a read of DROPPED
+       returns the old count when that edge is at or before b + 1.
+     - bench ``+test=regs``: back-to-back reads of DROPPED across a drop,
+       each against its data edge
+   * - R4-4
+     - The end of an AXI reset had no edge, so "an access in the first
+       cycle after the reset" and "``irq`` stays low after the reset"
+       could not be checked.
+     - medium; text fixed
+     - The slave leaves reset at the third ``axi_clk`` edge after
+       ``axi_rst_n`` rises, when ``arready`` rises again, as it enters
+       reset at the third edge after the pin falls.
+     - bench ``+test=resets`` (the edge at which ``arready`` rises)
+   * - R4-5
+     - The row for a CTRL write of the enable, or a clear of OVERRUN while
+       it is enabled, said that ``irq`` changes. With READY and IRQ_EN set
+       it stays high.
+     - low; text fixed
+     - ``irq`` takes the value of its expression one ``axi_clk`` cycle
+       after the write's ``bvalid`` rises.
+     - bench ``+test=regs``: every pair of enables under each pair of
+       sources, each change checked one cycle after ``bvalid``
+   * - R4-6
+     - "DROPPED changes only at a boundary" missed the core reset, which
+       clears it.
+     - low; text fixed
+     - The crossing text adds the core reset, during which no read is
+       accepted.
+     - bench ``+test=resets`` (``rst_n`` alone in mid-count)
+   * - R4-7
+     - "AXI4-Lite behaviour" said that drops are counted in OVERRUN, a
+       sticky bit.
+     - low; text fixed
+     - Drops set OVERRUN and are counted in DROPPED.
+     - the specification's text
+   * - R4-8
+     - The plan locked every start cell while the timing ECO legalizes,
+       and its exception list is written from the same run, so the target
+       on moved cells could never fail.
+     - low; target added
+     - The timing ECO resizes start cells in place (no move) or shifts
+       them by a site or two; each moved or removed start cell is listed
+       by ``make eco-frozen`` and held to the layout by ``make
+       check-eco-frozen``, and a goal bounds the moved cells at 20.
+     - sign-off ``frozen`` and ``goals`` (``cells_moved``); ``make
+       check-eco-frozen``, seen to fail on a list with a cell left out
+       and with a name added
+   * - R4-9
+     - "Cells added" was not defined: counted by name over the DEFs it
+       would take in the new fill, and counted over the patch alone it
+       would miss the timing ECO's buffers.
+     - low; text fixed
+     - The plan defines it as the sign-off's count of instances that the
+       routed top lacks, fill, taps and decaps left out, the timing ECO's
+       buffers in and the swept cells not subtracted.
+     - sign-off ``goals`` (``cells_added`` at most 360)
+   * - R4-10
+     - A new flop put into a chain before the follower of its sibling
+       leaves the hold buffers of that hop in front of it, and its own hop
+       to the follower, between leaves, could miss hold in shift mode.
+     - low; answered
+     - The flow's constraints leave ``scan_en`` free, so the final
+       stage's hold repair times the new hops as data paths. Sign-off
+       times shift mode at both corners.
+     - sign-off ``slack`` in shift mode at FF
+   * - R4-11
+     - "A register of the same module on the same clock" could name a
+       synchronizer flop, which is on no chain, or a flop behind a clock
+       gate.
+     - low; text fixed
+     - A sibling is a scan flop whose clock pin the resynthesized netlist
+       puts on the same clock net, gated or not, as the new flop's; the
+       ECO script already chose so.
+     - ``make check-scan`` on the ECO's top; sign-off ``crossings``
+   * - R4-12
+     - The plan gave no chain lengths after the ECO.
+     - low; text fixed
+     - The plan gives chain 5 at 1,426 flops and chain 7 at 139.
+     - ``make check-scan`` (lengths 8,736 x 4, 1,409, 1,426, 1,410, 139)
+
+Found sound by the same review: a drop with OVERRUN already set is
+counted and leaves OVERRUN set; at 0xFFFF further drops still set OVERRUN
+and the count holds; ``rst_n`` alone in mid-count clears DROPPED and keeps
+CTRL; ``axi_rst_n`` alone with OVERRUN set keeps OVERRUN and DROPPED and
+clears the enable; the four pairs of enables follow the expression;
+RELEASE at the fate boundary has exactly the two stated outcomes; no read
+of DROPPED can be torn, since all its bits change at one core edge on a
+timed path of one core period; DROPPED changes at most once in 1,024
+core cycles; a write to 0x018 answers SLVERR as before; no chain mixes
+the clocks; scan capture is unchanged; the plan's arithmetic (163 + 17,
+2 x 180) holds; software at the full read rate still keeps every
+integration of N >= 9 dumps. The count's hold at 0xFFFF needs 65,535
+drops, too many for the top's bench, and is covered by ``make
+check-eco-count``, a bench of the patched integration control alone.

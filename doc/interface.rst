@@ -152,13 +152,24 @@ flip ``SEQ`` increments and ``STATUS.READY`` is set, which raises
 counts, then writes ``RELEASE``, which clears ``STATUS.READY``.
 
 Each dropped integration sets ``STATUS.OVERRUN`` and adds one to
-``DROPPED``, whether OVERRUN was already set or not. The count stops at
+``DROPPED``, whether OVERRUN was already set or not. Both change at core
+edge b + 1 for the boundary b that decides the fate. The count stops at
 0xFFFF. With ``CTRL.OVERRUN_IRQ_EN`` set, OVERRUN also raises ``irq``, so
 that software learns of a loss at once and reads from ``DROPPED`` how many
 integrations were lost. ``irq`` is the level (READY and IRQ_EN) or
 (OVERRUN and OVERRUN_IRQ_EN), registered on ``axi_clk``: it follows a
 change of any of the four at the next ``axi_clk`` edge. ``DROPPED`` and
 ``CTRL.OVERRUN_IRQ_EN`` come with release 1.2.
+
+A clear of OVERRUN acts at the first core edge that sees its request
+(see the crossings below). When that is the edge of a drop, OVERRUN stays
+set. When it is the core edge after a drop, the clear wins and OVERRUN
+ends low, although the drop is counted, and with edge 0 on one phase of
+``axi_clk`` ``irq`` never shows that drop. Which of the two happens for a
+clear written near a boundary depends on the phase, so the order is
+free. Software that clears OVERRUN therefore reads DROPPED after the
+clear, and a count above the one it last read means drops that the clear
+may have hidden.
 
 A dropped integration changes neither buffer, ``COUNT`` nor ``SEQ``, and
 the next integration overwrites the active buffer. The finished buffer
@@ -248,7 +259,9 @@ read is accepted first.
 
 * A read of a register or of COUNT: ``rvalid`` rises two ``axi_clk``
   cycles after the AR handshake, and ``arready`` rises again in the cycle
-  after the R handshake. With ``rready`` held high, the slave completes
+  after the R handshake. The data is the register's value in the cycle
+  after the handshake, taken at the ``axi_clk`` edge that ends that cycle
+  (its data edge). With ``rready`` held high, the slave completes
   one such read every three cycles.
 * A read of BUFFER takes one cycle more, for the SRAM access in the core
   clock domain: ``rvalid`` rises three cycles after the AR handshake, one
@@ -264,7 +277,7 @@ With a flip up to 600 cycles after the end and a few cycles for the
 interrupt and the release write, software that reads at the full rate
 keeps every integration of N >= 9 dumps. Shorter integrations still give
 whole, matched results, and the ones that end while software is reading
-are dropped and counted in OVERRUN.
+are dropped, which sets OVERRUN and counts them in DROPPED.
 
 Resets
 ------
@@ -285,9 +298,11 @@ while the core is in reset and seen from edge 0 on, inside the hold too
 (it names e + STROBE, as stated above).
 
 ``axi_rst_n`` alone resets the AXI slave, CTRL, DUMPS and THRESH, from
-the third ``axi_clk`` edge after it falls. The core keeps running, and
-since ENABLE is now low, a running integration is abandoned at the next
-boundary. ``rvalid``, ``bvalid``, ``irq``, ``arready``, ``awready`` and
+the third ``axi_clk`` edge after it falls, and releases them from the
+third edge after it rises, when ``arready`` rises again. The core keeps
+running, and since ENABLE is now low, a running integration ends at the
+next boundary: under rule 1 if that boundary is its scheduled end (kept,
+or dropped and counted in DROPPED), else it is abandoned. ``rvalid``, ``bvalid``, ``irq``, ``arready``, ``awready`` and
 ``wready`` are low from that third edge until the reset ends. OVERRUN
 and DROPPED are kept, so with OVERRUN set ``irq`` stays low after the
 reset until software sets ``CTRL.OVERRUN_IRQ_EN`` again. As AXI
@@ -320,8 +335,9 @@ once, so that no event depends on the phase:
 
 * Core to AXI: READY, OVERRUN, ABANDONED, BUSY, SEQ, DROPPED, the counts
   and the buffer word are registers that hold their value for many
-  cycles. DROPPED changes only at a boundary, at most once in 1,024 core
-  cycles, and all its bits change at the same core edge. ``irq`` is
+  cycles. DROPPED changes only at edge b + 1 of a boundary b, at most once
+  in 1,024 core cycles, or when the core enters reset, when no read is
+  accepted; all its bits change at the same core edge. ``irq`` is
   registered on ``axi_clk`` from READY and OVERRUN, levels that last until
   software clears them, and from the two enables, which are AXI registers.
 * AXI to core: CTRL, DUMPS and THRESH are levels. RELEASE, the STATUS
@@ -339,11 +355,17 @@ AXI read of BUFFER or COUNT at a flip            the word of either the old or t
 RELEASE written at the boundary that decides     the order is free: the integration is kept,
 an integration's fate                            or dropped, which sets OVERRUN and counts
                                                  in DROPPED
-AXI read of DROPPED at the boundary that drops   the old or the new count; the order is free
-STATUS W1C of OVERRUN in the cycle of a drop     OVERRUN stays set and the drop is counted
+AXI read of DROPPED at the boundary that drops   the old count when the read's data edge is
+                                                 at or before edge b + 1, else the new one;
+                                                 with the phase unknown, the order is free
+STATUS W1C of OVERRUN acting at the core edge    OVERRUN stays set and the drop is counted
+of a drop
+STATUS W1C of OVERRUN acting one core edge       OVERRUN is cleared and the drop is counted
+after a drop                                     in DROPPED only (see above)
 write to DROPPED                                 SLVERR; DROPPED is unchanged
-CTRL write of OVERRUN_IRQ_EN while OVERRUN is    ``irq`` changes one ``axi_clk`` cycle after
-set, or W1C of OVERRUN while it is enabled       the write's ``bvalid`` rises
+CTRL write of OVERRUN_IRQ_EN while OVERRUN is    ``irq`` takes the value of its expression one
+set, or W1C of OVERRUN while it is enabled       ``axi_clk`` cycle after the write's
+                                                 ``bvalid`` rises
 strobe during a chain readout                    the readout stays whole; the shortened
                                                  window is discarded
 strobe inside the reset hold                     names e + STROBE like any other

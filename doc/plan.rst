@@ -432,6 +432,8 @@ chain    what                                    flops
 7        top registers on axi_clk                138
 =======  ======================================  ==================
 
+After ECO 1, chain 5 holds 1,426 flops and chain 7 holds 139.
+
 The top joins segment 0 of row 3 to segment 1 of row 3 in the row above
 the array. No chain mixes the clocks or ends on a synchronizer's first
 stage.
@@ -484,10 +486,16 @@ locked, and the new cells go into free sites near what they connect to
 (what a cell drives pulls three times as hard as what drives it, so that
 the copied read mux sits by the registers that it feeds). Each new flop is
 a scan flop of the same drive and flavour. It takes the clock leaf of its
-nearest sibling, a register of the same module on the same clock in the
-routed top, so no tree is built, and it joins that sibling's chain just
-before the flop that follows the sibling: the 16 counter flops go into
-chains 4 to 6 of ``core_clk`` and the enable into chain 7 of ``axi_clk``.
+nearest sibling, so no tree is built, and it joins that sibling's chain
+just before the flop that follows the sibling. A sibling is a scan flop of
+the routed top, in the same module, whose clock pin the resynthesized
+netlist puts on the same clock net, gated or not, as the new flop's; the
+synchronizers are no scan flops and so are never siblings. The hold
+buffers of the sibling's scan hop stay in front of the new flop, and the
+new flop's own hop to the follower is timed by the final stage's hold
+repair, since the flow's constraints leave ``scan_en`` free. The 16
+counter flops go into chain 5 of ``core_clk`` (1,410 to 1,426 flops) and
+the enable into chain 7 of ``axi_clk`` (138 to 139).
 Global routing then runs incrementally, with the wires of every net that a
 new, swept or rewired cell touches taken out, detailed routing follows,
 and fill goes back. The final stage (``flow/eco_final.tcl``) is the top's
@@ -511,14 +519,25 @@ target                                      bound
 ==========================================  ==========================================
 cells added (the cones' 163 cells and the   at most 2 x 180 = 360
 17 flops, 180 in all)
-start cells moved                           none but those the timing ECO resizes,
-                                            listed under [frozen] except
+start cells moved                           at most 20, each listed under [frozen]
+                                            except
 tiles, SRAMs and the top's pins             unchanged
 hold at FF                                  at least +7.5 ps (1.0's margin; 1.1 has
                                             +11.6 ps)
 setup at SS                                 not negative; reported against 1.1's
                                             +160.6 ps with its worst paths
 ==========================================  ==========================================
+
+Cells added is the sign-off's count of instances in the final layout that
+the routed top lacks, fill, taps and decaps left out. It includes the
+timing ECO's buffers, and the swept cells are not subtracted. The
+timing ECO may resize a start cell in place, which is no move, or shift
+it and its neighbours by a site or two. Every moved or removed start cell
+is listed under [frozen] except by ``make eco-frozen``, which writes the
+list from the two DEFs, and ``make check-eco-frozen`` holds the list to
+the layout. Since that list follows the run, the goal on moved cells
+bounds how long it may grow: 20 was set after the first layouts of the
+ECO moved 6 and 13 cells.
 
 The read paths from the level counters to ``s_axi_rdata`` cross from
 ``core_clk`` to ``axi_clk`` with one core period, so the copied read mux

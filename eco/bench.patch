@@ -291,7 +291,35 @@
  
    localparam int READ_LOST = 1;
    localparam int READ_CORE_RESET = 2;
-@@ -663,7 +665,7 @@
+@@ -406,6 +408,27 @@
+     axi_rst_n = 1;
+   endtask
+ 
++  // axi_rst_n alone on an idle bus, low for nine axi_clk edges. The pin
++  // changes late in an axi_clk cycle, so the next edge is the first to see
++  // it: arready falls at the third edge that sees it low and rises again at
++  // the third that sees it high.
++  task automatic axi_reset_idle();
++    do late(); while (!model.quiet(now_index(), 8));
++    if (s_axi_arready !== 1'b1) fail("arready low on the idle bus before the AXI reset");
++    axi_reset_assert();
++    for (int edges = 1; edges <= 8; edges++) begin
++      late();
++      if (s_axi_arready !== (edges < 3))
++        fail($sformatf("arready %b at axi_clk edge %0d with axi_rst_n low", s_axi_arready, edges));
++    end
++    axi_reset_release();
++    for (int edges = 1; edges <= 4; edges++) begin
++      late();
++      if (s_axi_arready !== (edges >= 3))
++        fail($sformatf("arready %b at axi_clk edge %0d with axi_rst_n high", s_axi_arready, edges));
++    end
++  endtask
++
+   // Power-up with both resets low for 'hold' axi_clk cycles
+   task automatic power_up(bit core_first, int hold);
+     repeat (hold) @(posedge axi_clk);
+@@ -663,7 +686,7 @@
    always @(negedge clk) begin
      bit value, care;
      if (axi_clk === 1'b0 && core_live && model != null && now_index() >= 0 && rst_n === 1'b1) begin
@@ -300,7 +328,7 @@
        model.irq_expect(now_index(), value, care);
        if (care && irq !== value) fail($sformatf("irq %b, expected %b", irq, value));
        if (irq === 1'b1 && !irq_before) begin
-@@ -904,6 +906,222 @@
+@@ -904,6 +927,261 @@
    endfunction
  
    // ---------------------------------------------------------------------
@@ -367,29 +395,68 @@
 +    end
 +  endtask
 +
-+  // Reads of DROPPED back to back across the boundary of the next drop:
-+  // each returns the old or the new count, and none the old after the new
-+  task automatic dropped_across(input logic [31:0] count);
++  // Reads of DROPPED back to back across the boundary b of the next drop,
++  // started 'shift' axi_clk cycles later than the plain burst. A read's data
++  // edge is the axi_clk edge that ends the cycle after its AR handshake; it
++  // reads the old count when that edge is at or before core edge b + 1 and
++  // the new one after it. last_old and first_new return the data edges of
++  // the reads on either side of the change, counted from b.
++  task automatic dropped_across(input logic [31:0] count, input int shift, output int last_old,
++                                output int first_new);
 +    logic [12:0] addr[$];
 +    logic [31:0] data[$];
 +    logic [1:0] resp[$];
 +    int edge_at[$];
 +    int flags[$];
-+    int cycles;
++    int b, cycles;
 +    bit counted = 0;
 +    for (int i = 0; i < 32; i++) addr.push_back(A_DROPPED);
-+    wait_index(running_end() - 96);
++    b = running_end();
++    last_old = -DUMP;
++    first_new = DUMP;
++    wait_index(b - 96 + 2 * shift);
 +    master.read_burst(addr, data, resp, edge_at, flags, cycles);
 +    foreach (addr[i]) begin
++      int data_edge;
++      logic [31:0] expected;
 +      check_read(addr[i], data[i], resp[i], edge_at[i], flags[i]);
 +      if (data[i] === count + 1) counted = 1;
 +      else if (data[i] !== count || counted)
 +        fail($sformatf("DROPPED read %h at the drop, after %0d of %0d reads; the count was %0d", data[i],
 +                       i, addr.size(), count));
++
++      data_edge = edge_at[i] - core_base + 2 - b;
++      expected = (data_edge <= 1) ? count : count + 1;
++      if (flags[i] != 0) fail($sformatf("read %0d of DROPPED across the drop at %0d lost", i, b));
++      else if (data[i] !== expected)
++        fail($sformatf("DROPPED read %h with its data edge at b %s %0d for the drop at b = %0d, expected %h",
++                       data[i], data_edge < 0 ? "-" : "+", data_edge < 0 ? -data_edge : data_edge, b,
++                       expected));
++      if (data_edge <= 1 && data_edge > last_old) last_old = data_edge;
++      if (data_edge > 1 && data_edge < first_new) first_new = data_edge;
 +    end
 +    if (data[0] !== count || data[addr.size() - 1] !== count + 1)
 +      fail($sformatf("DROPPED reads across the drop went from %h to %h, not %0d to %0d", data[0],
 +                     data[addr.size() - 1], count, count + 1));
++  endtask
++
++  // One burst across each of three drops, each one axi_clk cycle later than
++  // the one before, so that together they read DROPPED at every axi_clk edge
++  // near its change. Returns the last data edge that read the old count.
++  task automatic dropped_sweep(input logic [31:0] count, output int last_old);
++    int old_edge, new_edge;
++    int first_new = DUMP;
++    last_old = -DUMP;
++    for (int shift = 0; shift < 3; shift++) begin
++      dropped_across(count + shift, shift, old_edge, new_edge);
++      if (old_edge > last_old) last_old = old_edge;
++      if (new_edge < first_new) first_new = new_edge;
++    end
++    note($sformatf("DROPPED read the old count up to data edge b + %0d and the new one from b + %0d",
++                   last_old, first_new));
++    if (first_new - last_old != 2)
++      fail($sformatf("the reads of DROPPED left the axi_clk edges from b + %0d to b + %0d unread", last_old,
++                     first_new));
 +  endtask
 +
 +  // A STATUS W1C of OVERRUN that answers about 'offset' cycles from the
@@ -523,7 +590,7 @@
    // Runs
  
    task automatic run_workload();
-@@ -999,6 +1217,7 @@
+@@ -999,6 +1277,7 @@
      reg_check(A_THRESH + 4);
      reg_check(A_STATUS);
      reg_check(A_SEQ);
@@ -531,7 +598,7 @@
    endtask
  
    task automatic run_dr2();
-@@ -1185,6 +1404,7 @@
+@@ -1185,6 +1464,7 @@
    // DR-5: whole reads at the stated rate against N = 1 and N = 2
    task automatic run_dr5();
      cor_integration rec;
@@ -539,7 +606,7 @@
      int thresholds[8] = '{25, 25, 25, 25, 25, 25, 25, 25};
      stim_correlated();
      bring_up();
-@@ -1204,12 +1424,34 @@
+@@ -1204,13 +1484,35 @@
        reg_write(A_STATUS, 32'h2);
      end
      if (model.count_fate(DROPPED) == 0) fail("the test expected dropped integrations");
@@ -570,11 +637,13 @@
    task automatic run_resets();
      cor_integration rec;
      logic [12:0] addr[$];
+-    int at, cycles;
 +    logic [31:0] status, count;
-     int at, cycles;
++    int at, cycles, stop;
      int thresholds[8] = '{35, 35, 35, 35, 35, 35, 35, 35};
      stim_correlated();
-@@ -1339,6 +1581,43 @@
+     bring_up();
+@@ -1339,6 +1641,65 @@
      reg_write(A_CTRL, ENABLE | IRQ_EN);
      deliver(1, 256, rec);
      reg_check(A_STATUS);
@@ -602,10 +671,7 @@
 +    // axi_rst_n alone with OVERRUN set: OVERRUN and DROPPED stay, both
 +    // enables fall, and irq stays low until OVERRUN_IRQ_EN is written back
 +    wait_quiet();
-+    do early(); while (!model.quiet(now_index(), 4));
-+    axi_reset_assert();
-+    repeat (6) @(posedge axi_clk);
-+    axi_reset_release();
++    axi_reset_idle();
 +    reg_expect(A_CTRL, 0);
 +    reg_expect(A_DROPPED, 1);
 +    reg_read(A_STATUS, status);
@@ -615,12 +681,40 @@
 +      if (irq !== 1'b0) fail("irq high after the AXI reset");
 +    end
 +    irq_write(A_CTRL, OVERRUN_IRQ_EN, 1);
++
++    // axi_rst_n alone inside the last window of an integration of N = 1,
++    // with READY held. ENABLE falls, but the next boundary is the scheduled
++    // end, so rule 1 drops the integration there instead of abandoning it.
++    if (model.running_start() >= 0) pass_end();
++    irq_write(A_STATUS, 32'h2, 0);
++    reg_read(A_DROPPED, count);
++    reg_write(A_DUMPS, 0);
++    reg_write(A_CTRL, ENABLE);
++    while (model.running_start() < 0) @(negedge clk);
++    rec = model.current;
++    stop = running_end();
++    wait_index(rec.start + GUARD + 16);
++    reg_expect(A_STATUS, 32'h9);
++    wait_quiet();
++    if (model.next_boundary() != stop)
++      fail($sformatf("the next boundary %0d is not the scheduled end %0d", model.next_boundary(), stop));
++    axi_reset_idle();
++    wait_index(stop + GUARD + 16);
++    if (rec.fate != DROPPED)
++      fail($sformatf("the model gave the integration %0d..%0d fate %s, not a drop", rec.start, rec.stop,
++                     rec.fate.name()));
++    reg_expect(A_DROPPED, count + 1);
++    reg_expect(A_STATUS, 32'h3);
++    reg_expect(A_CTRL, 0);
    endtask
  
    // Valid gaps at N = 1, then one integration of 128 dumps. In that one
-@@ -1427,8 +1706,8 @@
+@@ -1425,10 +1786,10 @@
+     cor_integration rec;
+     logic [31:0] data, previous;
      logic [1:0] resp;
-     int read_edge, write_edge, at;
+-    int read_edge, write_edge, at;
++    int read_edge, write_edge, at, old_edge, other_old_edge;
      bit read_first;
 -    logic [12:0] read_only[$] = '{13'h000, 13'h014, 13'h100, 13'h1FC, 13'h1000, 13'h1FFC};
 -    logic [12:0] unlisted[$] = '{13'h018, 13'h01C, 13'h040, 13'h080, 13'h0FC, 13'h200, 13'h800, 13'hFFC};
@@ -629,7 +723,7 @@
      stim_correlated();
      bring_up();
  
-@@ -1438,9 +1717,10 @@
+@@ -1438,9 +1799,10 @@
      reg_expect(A_STATUS, 0);
      reg_expect(A_RELEASE, 0);
      reg_expect(A_SEQ, 0);
@@ -641,7 +735,7 @@
      reg_write(A_DUMPS, 32'hFFFF_FFFF);
      reg_expect(A_DUMPS, 32'h3FFF);
      reg_write(A_DUMPS, 0);
-@@ -1485,6 +1765,7 @@
+@@ -1485,6 +1847,7 @@
      if (rec == null) return;
      wait_index(rec.stop + 2 * DUMP + GUARD + 16);
      reg_expect(A_STATUS, 32'hB);
@@ -649,7 +743,7 @@
      foreach (read_only[i]) begin
        reg_read(read_only[i], previous);
        reg_write(read_only[i], 32'hFFFF_FFFF);
-@@ -1498,6 +1779,7 @@
+@@ -1498,6 +1861,7 @@
      reg_expect(A_STATUS, 32'hB);
      reg_write(A_STATUS, 32'h2);
      reg_expect(A_STATUS, 32'h9);
@@ -657,7 +751,7 @@
  
      // ENABLE low in the first window abandons the integration at the next boundary
      while (model.running_start() < 0 || now_index() < model.running_start() + 200 ||
-@@ -1526,6 +1808,40 @@
+@@ -1526,6 +1890,52 @@
      if (resp !== 2'b00) fail($sformatf("write beside the read answered %b", resp));
      model.write(write_edge - core_base, A_CTRL, IRQ_EN | ALIGN);
      reg_expect(A_CTRL, IRQ_EN | ALIGN);
@@ -678,11 +772,11 @@
 +    reg_expect(A_STATUS, 32'hB);
 +
 +    // W1C of OVERRUN with its interrupt on leaves DROPPED, and the next
-+    // drop sets OVERRUN again
++    // drops set OVERRUN again
 +    reg_write(A_CTRL, ENABLE | OVERRUN_IRQ_EN);
 +    irq_write(A_STATUS, 32'h2, 0);
 +    reg_expect(A_DROPPED, 3);
-+    dropped_across(3);
++    dropped_sweep(3, old_edge);
 +    reg_expect(A_STATUS, 32'hB);
 +    if (irq !== 1'b1) fail("irq low with OVERRUN and OVERRUN_IRQ_EN set");
 +
@@ -691,10 +785,22 @@
 +    irq_matrix(ENABLE, 0, 1);
 +    irq_write(A_STATUS, 32'h2, 0);
 +    irq_matrix(ENABLE, 0, 0);
-+    reg_expect(A_DROPPED, 4);
++    reg_expect(A_DROPPED, 6);
 +    wait_irq(2000, at);
 +    reg_expect(A_SEQ, 3);
-+    reg_expect(A_DROPPED, 4);
++    reg_expect(A_DROPPED, 6);
++
++    // DROPPED at its change with the core's edge 0 on the other axi_clk
++    // phase, where the data edges fall on the other parity of core edges
++    core_reset_in_dump(20, 1);
++    wait_irq(4000, at);
++    reg_expect(A_SEQ, 1);
++    reg_expect(A_DROPPED, 0);
++    dropped_sweep(0, other_old_edge);
++    if (other_old_edge == old_edge)
++      fail($sformatf("both sweeps read DROPPED last at data edge b + %0d, on one phase", old_edge));
++    reg_expect(A_DROPPED, 3);
++    reg_expect(A_STATUS, 32'hB);
    endtask
  
    // ---------------------------------------------------------------------

@@ -320,7 +320,57 @@ def bump_sources_cases():
     ]
 
 
+# ECO start: one level's sum changed by a digit; the count of dropped
+# integrations wrapping past 0xFFFF; ECO exceptions: one removed cell left
+# out of the list, one name that the layout does not change added
+def eco_cases():
+    sums = pathlib.Path("eco/start.sha256")
+    config = pathlib.Path("signoff/chabahar_cor_eco1.toml")
+    final_def = pathlib.Path("build/chabahar_cor_eco1/final.def")
+    if not final_def.exists():
+        raise SystemExit(f"FAIL selftest: no {final_def}; make final LEVEL=chabahar_cor_eco1 first")
+    text = sums.read_text()
+    start_def = TOP / "final.def"
+
+    def start_command(file):
+        return ["make", "--no-print-directory", "check-eco-start", f"ECO_START_SUMS={file}"]
+
+    changed = substitute(text, r"^([0-9a-f])(\S*  build/chabahar_cor/final\.def)",
+                         lambda match: f"{'1' if match.group(1) != '1' else '2'}{match.group(2)}")
+    yield "eco_start", start_command(sums), [
+        ("sum_changed", start_command(damage("start.sum_changed.sha256", changed)),
+         r"FAIL check-eco-start: the levels differ from release 1.1's"),
+    ]
+
+    def frozen_command(file):
+        return ["python3", "scripts/eco_frozen.py", str(start_def), str(final_def), str(file), "--check"]
+
+    count_rtl = pathlib.Path("build/chabahar_cor_eco1/src/rtl/integration_ctrl.sv")
+    if not count_rtl.exists():
+        raise SystemExit(f"FAIL selftest: no {count_rtl}; make eco-src first")
+
+    def count_command(file):
+        return ["make", "--no-print-directory", "check-eco-count", f"ECO_COUNT_RTL={file}"]
+
+    wraps = substitute(count_rtl.read_text(), r"boundary && drop && dropped != 16'hFFFF", "boundary && drop")
+    yield "eco_count", count_command(count_rtl), [
+        ("count_wraps", count_command(damage("integration_ctrl.count_wraps.sv", wraps)),
+         r"FAIL dropped_count .*: moved off the top"),
+    ]
+
+    listing = config.read_text()
+    missing = substitute(listing, r'^    "_\w+_",\n', "")
+    extra = substitute(listing, r'^except = \[\n', 'except = [\n    "_00000000_",\n')
+    yield "eco_frozen", frozen_command(config), [
+        ("cell_left_out", frozen_command(damage("eco1.cell_left_out.toml", missing)),
+         r"FAIL eco-frozen: .* lists other exceptions than the layout's"),
+        ("name_added", frozen_command(damage("eco1.name_added.toml", extra)),
+         r"FAIL eco-frozen: .* lists other exceptions than the layout's"),
+    ]
+
+
 CHECKS = {
+    "eco": eco_cases,
     "bump_sources": bump_sources_cases,
     "pairs": pairs_cases,
     "slvt": slvt_cases,

@@ -428,7 +428,9 @@ def main():
     new = Design(read_netlist(args.new, args.top), liberty, held, seed_of)
 
     # nets of the database by their values, drivers first that are not
-    # buffers the layout added, and never a clock net
+    # buffers the layout added, then those buffers, and an input port's own
+    # net last, since new logic reads a port only through its buffer; never
+    # a clock net
     clock_nets = set()
     for name, (master, pins) in start.netlist["cells"].items():
         if "CLK" in pins:
@@ -444,13 +446,12 @@ def main():
             master = start.netlist["cells"][driver[0]][0]
             if master.startswith(("BUF", "HB")):
                 rank = 2
+        elif start.netlist["ports"].get(net) == "input":
+            rank = 3
         if value not in by_value or rank < by_value[value][0]:
             by_value[value] = (rank, net)
         if len(all_by_value[value]) < 16:
             all_by_value[value].append(net)
-    for net in start.netlist["ports"]:
-        if start.netlist["ports"][net] == "input" and net in start.values:
-            by_value.setdefault(start.values[net], (0, net))
 
     # registers, macro inputs and outputs whose function changed
     changed, added = [], []

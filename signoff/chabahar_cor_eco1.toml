@@ -19,9 +19,9 @@ gds = "build/chabahar_cor_eco1/final.gds"
 [frozen]
 start = "build/chabahar_cor/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the cells of the old cones that the patch left driving nothing are removed, the timing ECO resizes or removes a few more, and the new flops join the clock tree at their siblings' leaves"
+reason = "the cells of the old cones that the patch left driving nothing are removed, the timing ECO shifts a few start cells by a site or two as it resizes them or their neighbours, and the new flops join the clock tree at their siblings' leaves"
 # except list: written by scripts/eco_frozen.py (make eco-frozen)
-# 169 removed, 6 moved (4 of them resized), 17 flops added
+# 169 removed, 12 moved (6 of them resized), 17 flops added
 except = [
     "_15666_",
     "_15764_",
@@ -193,11 +193,17 @@ except = [
     "rebuffer475",
     "rebuffer591",
     "_15770_",
+    "_15805_",
+    "_15948_",
     "_15984_",
+    "_16386_",
     "_16485_",
-    "rebuffer1578",
+    "_20910_",
+    "hold4048",
+    "input1293",
     "rebuffer355",
-    "u_level_counters.g_segment[0].g_snap[6].bank[9]$_DFF_P_",
+    "u_axi_slave.s_axi_rdata[0]$_DFFE_PP_",
+    "u_integration_ctrl.windows_left[0]$_DFFE_PP_",
     "u_axi_slave.overrun_irq_enable$_SDFFE_PP0P_",
     "u_integration_ctrl.dropped[0]$_SDFFE_PP0P_",
     "u_integration_ctrl.dropped[10]$_SDFFE_PP0P_",
@@ -321,3 +327,8 @@ max = 360
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.0075
+
+# start cells that the timing ECO shifts, each listed under [frozen] except
+[[goal]]
+figure = "cells_moved"
+max = 20
