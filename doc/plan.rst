@@ -465,9 +465,14 @@ netlist, cell by cell, until it reaches a net whose values a net of the
 routed top already has. A net that stays constant on every pattern (an
 enable of many conditions) is taken from the routed top only where the
 same function drives it from matching inputs, because a net there could
-differ from it where the patterns never go. Simulation only proposes the
-patch; sign-off's equivalence of the final netlist with the resynthesized
-one, and with the patched RTL, is the proof.
+differ from it where the patterns never go. Of the routed top's nets with
+the values wanted, the end of a chain of buffers that fed the old cones
+comes first, then an input port's deepest copy, then a net of any cell
+but a buffer: the hold repair of 1.1 put those chains on the paths that
+the copied cones now take, and a chain that gets a new load is not swept.
+Simulation only proposes the patch; sign-off's equivalence of the final
+netlist with the resynthesized one, and with the patched RTL, is the
+proof.
 
 On 1.1's own netlist against its routed top, the comparison finds no
 changed register. On the patched RTL it finds 17 new registers
@@ -500,7 +505,12 @@ Global routing then runs incrementally, with the wires of every net that a
 new, swept or rewired cell touches taken out, detailed routing follows,
 and fill goes back. The final stage (``flow/eco_final.tcl``) is the top's
 own, with its timing ECO, except that every cell left in place by the ECO
-stage is locked while the timing ECO legalizes.
+stage is locked while the timing ECO legalizes, and it keeps 2 ps of
+hold in hand where the top keeps 6. The read paths into ``s_axi_rdata``
+cross from ``core_clk`` to ``axi_clk`` and are tight on setup and on hold
+at once, so every cell that the setup repair swapped to a faster flavour
+asked for hold buffers there: at 6 ps the repair added about 180 buffers
+for 16 endpoints that missed by under 1 ps, at 2 ps it adds about 70.
 
 This is no metal-only change. 1.1 has no spare cells, so the new and
 resized cells change the base layers under them, and the touched nets are

@@ -427,31 +427,39 @@ def main():
     start = Design(read_netlist(args.start, args.top), liberty, held, seed_of)
     new = Design(read_netlist(args.new, args.top), liberty, held, seed_of)
 
-    # nets of the database by their values, drivers first that are not
-    # buffers the layout added, then those buffers, and an input port's own
-    # net last, since new logic reads a port only through its buffer; never
-    # a clock net
+    # nets of the database by their values, never a clock net
     clock_nets = set()
     for name, (master, pins) in start.netlist["cells"].items():
         if "CLK" in pins:
             clock_nets.add(start.resolve(pins["CLK"]))
-    by_value = {}
-    all_by_value = defaultdict(list)
-    for net, value in start.values.items():
-        if net in clock_nets or net.startswith("1'b"):
-            continue
-        driver = start.drivers.get(net)
-        rank = 1
-        if driver:
-            master = start.netlist["cells"][driver[0]][0]
-            if master.startswith(("BUF", "HB")):
-                rank = 2
-        elif start.netlist["ports"].get(net) == "input":
-            rank = 3
-        if value not in by_value or rank < by_value[value][0]:
-            by_value[value] = (rank, net)
-        if len(all_by_value[value]) < 16:
-            all_by_value[value].append(net)
+
+    def buffer_depth(net):
+        """Buffers between the net and the port or cell whose copy it is."""
+        depth = 0
+        for _ in range(64):
+            driver = start.drivers.get(net)
+            if not driver:
+                return depth
+            master, pins = start.netlist["cells"][driver[0]]
+            if not master.startswith(("BUF", "HB")) or "A" not in pins:
+                return depth
+            net = start.resolve(pins["A"])
+            depth += 1
+        return depth
+
+    def port_copy(net):
+        """Whether the net is an input port's, behind buffers only."""
+        for _ in range(64):
+            if start.netlist["ports"].get(net) == "input":
+                return True
+            driver = start.drivers.get(net)
+            if not driver:
+                return False
+            master, pins = start.netlist["cells"][driver[0]]
+            if not master.startswith(("BUF", "HB")) or "A" not in pins:
+                return False
+            net = start.resolve(pins["A"])
+        return False
 
     # registers, macro inputs and outputs whose function changed
     changed, added = [], []
@@ -464,6 +472,63 @@ def main():
         old_master, old_pins = start.netlist["cells"][start.registers[key]]
         if start.value(old_pins["D"]) != value:
             changed.append(key)
+
+    # The old cones: the cells that drive only the changed registers' inputs
+    # or each other, which the layout stage will sweep.
+    old_data = {start.resolve(start.netlist["cells"][start.registers[key]][1]["D"]) for key in changed}
+    doomed = set()
+    outputs_of = defaultdict(list)
+    for net, (instance, _) in start.drivers.items():
+        outputs_of[instance].append(net)
+    pending = [start.drivers[net][0] for net in old_data if net in start.drivers]
+    while pending:
+        instance = pending.pop()
+        if instance in doomed:
+            continue
+        master = start.netlist["cells"][instance][0]
+        cell = start.liberty.get(master)
+        if not cell or cell["sequential"]:
+            continue
+        if any(net in start.netlist["ports"] for net in outputs_of[instance]):
+            continue
+        if not all(load in doomed or (net in old_data and start.liberty[start.netlist["cells"][load][0]]["sequential"])
+                   for net in outputs_of[instance] for load, _ in start.loads.get(net, [])):
+            continue
+        doomed.add(instance)
+        for pin, net in start.netlist["cells"][instance][1].items():
+            if cell["pins"].get(pin, (None,))[0] == "input" and start.resolve(net) in start.drivers:
+                pending.append(start.drivers[start.resolve(net)][0])
+
+    # Of a signal's copies, one at the end of a chain of buffers that fed
+    # the old cones comes first, deepest first: the hold repair put those
+    # buffers there for the paths that the old cones took, the copied cones
+    # take the same paths, and the chain then keeps its loads. An input
+    # port's deepest copy comes next, for the same reason: every register
+    # behind a port needs the hold delay that its chain gives. Then come
+    # nets of cells other than buffers, then buffers' nets, and an input
+    # port's own net last, since logic reads a port only through its buffer.
+    by_value = {}
+    all_by_value = defaultdict(list)
+    for net, value in start.values.items():
+        if net in clock_nets or net.startswith("1'b"):
+            continue
+        driver = start.drivers.get(net)
+        rank = 1
+        if driver:
+            master = start.netlist["cells"][driver[0]][0]
+            if master.startswith(("BUF", "HB")):
+                rank = 2
+                if driver[0] in doomed:
+                    rank = -100 - buffer_depth(net)
+                elif port_copy(net):
+                    rank = -50 - buffer_depth(net)
+        elif start.netlist["ports"].get(net) == "input":
+            rank = 3
+        if value not in by_value or rank < by_value[value][0]:
+            by_value[value] = (rank, net)
+        if len(all_by_value[value]) < 16:
+            all_by_value[value].append(net)
+
     removed = sorted(set(start.registers) - set(new.registers))
     if removed:
         fail(f"registers the patch removes are not handled: {removed[:5]}")

@@ -21,7 +21,7 @@ start = "build/chabahar_cor/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the cells of the old cones that the patch left driving nothing are removed, the timing ECO shifts a few start cells by a site or two as it resizes them or their neighbours, and the new flops join the clock tree at their siblings' leaves"
 # except list: written by scripts/eco_frozen.py (make eco-frozen)
-# 169 removed, 12 moved (6 of them resized), 17 flops added
+# 166 removed, 10 moved (3 of them resized), 17 flops added
 except = [
     "_15666_",
     "_15764_",
@@ -166,7 +166,6 @@ except = [
     "hold3394",
     "hold3395",
     "hold3443",
-    "hold3452",
     "hold4066",
     "hold4076",
     "hold4077",
@@ -177,12 +176,10 @@ except = [
     "hold4092",
     "hold4099",
     "hold4100",
-    "rebuffer1168",
     "rebuffer1179",
     "rebuffer1180",
     "rebuffer1181",
     "rebuffer1182",
-    "rebuffer1189",
     "rebuffer1256",
     "rebuffer1612",
     "rebuffer1613",
@@ -192,15 +189,13 @@ except = [
     "rebuffer1617",
     "rebuffer475",
     "rebuffer591",
-    "_15770_",
+    "_15713_",
     "_15805_",
     "_15948_",
-    "_15984_",
-    "_16386_",
-    "_16485_",
-    "_20910_",
+    "_16433_",
     "hold4048",
     "input1293",
+    "rebuffer1578",
     "rebuffer355",
     "u_axi_slave.s_axi_rdata[0]$_DFFE_PP_",
     "u_integration_ctrl.windows_left[0]$_DFFE_PP_",
