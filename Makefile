@@ -400,6 +400,8 @@ check-markers-selftest:
 # CI: the steps in order, each PASS or FAIL with its time and its log in
 # build/ci, then the count. A failed step does not stop the later ones.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+# the ECO's bench on its patched copy of the sources
+CI_ECO_ONLY ?= lock,design,bench
 # the tile's coverage runs its extra bench too (the shadow clock count)
 CI_TILE_ONLY ?= design,bench,coverage
 CI_LOGS := build/ci
@@ -415,7 +417,7 @@ endef
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
 	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
-	$(call ci_step,eco_signoff_function,$(MAKE) eco-src && signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/$(ECO_LEVEL).function)
+	$(call ci_step,eco_signoff_function,$(MAKE) eco-src && signoff run $(ECO_CONFIG) --only $(CI_ECO_ONLY) -j $(THREADS) --out build/signoff/$(ECO_LEVEL).function)
 	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(THREADS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
