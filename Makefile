@@ -106,7 +106,7 @@ MODES := $(patsubst constraints/$(SDC_LEVEL).%.sdc,%,$(MODE_SDC))
 
 FLOW_COMMON := flow/open.tcl flow/asap7.tcl flow/$(LEVEL).tcl constraints/$(SDC_LEVEL).func.sdc $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: eco-src all synth floorplan place cts route final views handoff gds picture-routed bumps power ir picture equiv clean FORCE
+.PHONY: picture-eco eco-src all synth floorplan place cts route final views handoff gds picture-routed bumps power ir picture equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all:
@@ -366,6 +366,15 @@ doc/figures/$(LEVEL)_routed.png: $(BUILD)/final.odb flow/picture.tcl
 	@test -s $(BUILD)/routed.png || { echo "$(LEVEL): no picture written"; exit 1; }
 	magick $(BUILD)/routed.png -strip -colors 16 $@
 
+# the ECO's top's south strip with the cells that the ECO added marked
+ECO_PICTURE_AREA := 0 0 223.56 64.8
+
+picture-eco: doc/figures/chabahar_cor_eco1_cells.png
+
+doc/figures/chabahar_cor_eco1_cells.png: build/$(ECO_LEVEL)/final.odb flow/eco_picture.tcl scripts/eco_picture.py
+	$(call run,picture_eco,env QT_QPA_PLATFORM=offscreen DEF_FILE=build/$(ECO_LEVEL)/final.def PICTURE=build/$(ECO_LEVEL)/strip.png PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=1600 LEF_FILES="$(LEF_FILES) $(BLOCK_LEFS)" $(OPENROAD) -exit -no_init flow/eco_picture.tcl)
+	python3 scripts/eco_picture.py $(ECO_START:.odb=.def) build/$(ECO_LEVEL)/final.def build/$(ECO_LEVEL)/strip.png "$(ECO_PICTURE_AREA)" $@
+
 # equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD)/synth.v
 	$(call run,equiv,env EQ_CLOCKS="$(CLOCKS_$(LEVEL))" $(EQ_SCRIPT) $(BUILD))
@@ -458,7 +467,7 @@ check-bump-sources:
 	@python3 scripts/bump_sources.py build/chabahar_cor/bumps.toml $(OUTLINE) --check $(BUMP_SOURCES)
 
 check-slvt:
-	@python3 scripts/check_slvt.py $(call latest,cor_tile,.def) $(call latest,chabahar_cor,.def) $(LEF_FILES)
+	@python3 scripts/check_slvt.py $(call latest,cor_tile,.def) $(call latest,$(FLAT_TOP),.def) $(LEF_FILES)
 
 # The top that the checks across the levels read: release 1.1's, or the
 # ECO's with FLAT_TOP=chabahar_cor_eco1 (its logs then go to their own folder)
@@ -605,7 +614,7 @@ define signoff_tops
 endef
 
 # the ECO's own checks, and those across the levels on the ECO's top
-ECO_CHECKS := check-eco-start check-eco-frozen check-clock check-flat check-handoff check-abstract check-scan check-eco-xprop check-eco-count
+ECO_CHECKS := check-eco-start check-eco-frozen check-slvt check-clock check-flat check-handoff check-abstract check-scan check-eco-xprop check-eco-count
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary

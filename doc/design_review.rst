@@ -566,8 +566,10 @@ ECO checks each case.
    * - R4-12
      - The plan gave no chain lengths after the ECO.
      - low; text fixed
-     - The plan gives chain 5 at 1,426 flops and chain 7 at 139.
-     - ``make check-scan`` (lengths 8,736 x 4, 1,409, 1,426, 1,410, 139)
+     - The plan gives chains 4 to 7 after the ECO: 1,410, 1,425, 1,410
+       and 139 flops.
+     - ``make check-scan`` on the ECO's top (lengths 8,736 x 4, 1,410,
+       1,425, 1,410, 139)
 
 Found sound by the same review: a drop with OVERRUN already set is
 counted and leaves OVERRUN set; at 0xFFFF further drops still set OVERRUN

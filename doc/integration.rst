@@ -39,6 +39,33 @@ the run's own checks. Release 1.0's outline still builds with
 ``OUTLINE=1.0``, and its figures are in runs record "Closure at one commit
 and release 1.0".
 
+Release 1.2: ECO 1
+------------------
+
+Chip integration takes release 1.2, the top after ECO 1, from
+build/chabahar_cor_eco1/handoff (``make handoff gds
+LEVEL=chabahar_cor_eco1``). It has the same outline, pins, pin order,
+tiles, SRAMs, supply grid and clock tree as release 1.1, so the
+floorplan, pin and power notes below hold unchanged, and its views have
+the same names (``chabahar_cor.*``). What the ECO adds is in the
+interface specification: ``DROPPED`` at 0x018 counts the integrations that
+rule 1 drops, and ``CTRL.OVERRUN_IRQ_EN`` (bit 3) lets OVERRUN raise
+``irq``, which is now (READY and IRQ_EN) or (OVERRUN and OVERRUN_IRQ_EN),
+registered on ``axi_clk``. Software that clears OVERRUN reads DROPPED
+after the clear, because a drop in the core cycle before the clear is
+counted but leaves OVERRUN low.
+
+In the layout the ECO added 17 flops (``u_integration_ctrl.dropped[15:0]``
+and ``u_axi_slave.overrun_irq_enable``) and the cells of the new read mux
+and count logic in free sites of the south strip, removed the cells of
+the old read mux that nothing read any more, and routed the changed
+nets again on M2 to M7. It added no spare cells and no clock buffers:
+the new flops hang on existing leaves of the clock tree. Scan chains 4
+to 7 now hold 1,410, 1,425, 1,410 and 139 flops (1.1: 1,409, 1,410, 1,410
+and 138); the test program's chain lengths must follow. The ECO's figures are in the runs record "Release
+1.2: ECO 1, dropped integrations and the overrun interrupt", and the
+table under "Hand-off views" gives both releases' timing.
+
 Placement beside the filter bank
 --------------------------------
 

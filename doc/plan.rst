@@ -432,7 +432,8 @@ chain    what                                    flops
 7        top registers on axi_clk                138
 =======  ======================================  ==================
 
-After ECO 1, chain 5 holds 1,426 flops and chain 7 holds 139.
+After ECO 1, chains 4 to 6 hold 1,410, 1,425 and 1,410 flops and chain 7
+holds 139.
 
 The top joins segment 0 of row 3 to segment 1 of row 3 in the row above
 the array. No chain mixes the clocks or ends on a synchronizer's first
@@ -498,9 +499,10 @@ netlist puts on the same clock net, gated or not, as the new flop's; the
 synchronizers are no scan flops and so are never siblings. The hold
 buffers of the sibling's scan hop stay in front of the new flop, and the
 new flop's own hop to the follower is timed by the final stage's hold
-repair, since the flow's constraints leave ``scan_en`` free. The 16
-counter flops go into chain 5 of ``core_clk`` (1,410 to 1,426 flops) and
-the enable into chain 7 of ``axi_clk`` (138 to 139).
+repair, since the flow's constraints leave ``scan_en`` free. Of the 16
+counter flops 15 go into chain 5 of ``core_clk`` (1,410 to 1,425 flops)
+and one into chain 4 (1,409 to 1,410), and the enable into chain 7 of
+``axi_clk`` (138 to 139).
 Global routing then runs incrementally, with the wires of every net that a
 new, swept or rewired cell touches taken out, detailed routing follows,
 and fill goes back. The final stage (``flow/eco_final.tcl``) is the top's
