@@ -411,7 +411,8 @@ Each level's views are built into build/LEVEL/handoff/ with a MANIFEST
 that lists every file's size and sha256::
 
     make handoff LEVEL=cor_tile           # the tile's views
-    make handoff gds LEVEL=chabahar_cor   # the top's views and GDS
+    make handoff gds LEVEL=chabahar_cor   # release 1.1's top: views and GDS
+    make handoff gds LEVEL=chabahar_cor_eco1   # release 1.2's top, after ECO 1
     make signoff                          # both levels, sign-off, own checks
     make check-handoff                    # reads the views back
 
@@ -468,6 +469,8 @@ Timing at sign-off, worst slack in ps of the functional mode:
 ==============  ===========  ===========  ===========  ==============
 level, check    slow SS      typical TT   fast FF      run
 ==============  ===========  ===========  ===========  ==============
+ECO top, setup  +130.6       +233.2       +290.0       ECO sign-off
+ECO top, hold   +34.3        +21.4        +11.7        ECO sign-off
 top, setup      +160.6       +251.8       +292.3       top sign-off
 top, hold       +34.8        +21.1        +11.6        top sign-off
 tile, setup     +28.3        +289.7       +429.7       tile sign-off
@@ -476,7 +479,11 @@ tile, hold      +27.5        +16.4        +9.2         tile sign-off
 
 Paths through the SRAMs are estimates in the top's figures. Flat across
 both levels (own checks) the worst setup at SS is +173.5 ps (tile to
-top), the worst hold at FF +21.1 ps (top to tile).
+top), the worst hold at FF +21.1 ps (top to tile); on the ECO's top
++119.9 ps and +21.5 ps. The ECO's top's figures come from the whole
+sign-off of ``chabahar_cor_eco1`` in ``make signoff
+SIGNOFF_FLAGS=--record`` at commit c894714 (SIGNOFF PASS, 30 checks), the
+others from 1.1's clean run at 138c2d5, which that run repeated exactly.
 
 Timing models against flat timing
 ---------------------------------

@@ -221,3 +221,23 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 0
      - 3,132 own cells
      - Release 1.1: denser tile and smaller die
+   * - ECO 1, first layouts
+     - chabahar_cor_eco1
+     - ECO stage, final stage, sign-off checks one by one
+     - -78.6 (flow, SS) before the final stage's repair on one layout
+     - --
+     - +5.8 (FF, flow)
+     - --
+     - 0 (272 at the notch left out)
+     - cells added 321 to 378
+     - Release 1.2: ECO 1, dropped integrations and the overrun interrupt
+   * - release 1.2
+     - chabahar_cor_eco1
+     - clean make signoff from RTL through ECO 1, hand-off, whole sign-off (SIGNOFF PASS), release run
+     - +130.6 (sign-off, SS)
+     - 0
+     - +11.7 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out); sign-off drc 0
+     - 3,145 own cells; 254 added, 166 removed
+     - Release 1.2: ECO 1, dropped integrations and the overrun interrupt

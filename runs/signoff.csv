@@ -14,6 +14,21 @@ chabahar_cor,setup_slack_ns,0.160562
 chabahar_cor,synth_cells,14305
 chabahar_cor,timed_endpoints,18857
 chabahar_cor,wire_length_um,166729
+chabahar_cor_eco1,bench_cycles,32741
+chabahar_cor_eco1,bench_products_per_cycle,512
+chabahar_cor_eco1,cell_area_um2,3145.3
+chabahar_cor_eco1,core_area_um2,61392
+chabahar_cor_eco1,die_area_um2,62473.8
+chabahar_cor_eco1,excepted_endpoints,3934
+chabahar_cor_eco1,exceptions,8
+chabahar_cor_eco1,hold_slack_ns,0.01167
+chabahar_cor_eco1,max_delays_ns,10.941
+chabahar_cor_eco1,period_ns,0.941
+chabahar_cor_eco1,power_mw,119.738
+chabahar_cor_eco1,setup_slack_ns,0.130587
+chabahar_cor_eco1,synth_cells,14439
+chabahar_cor_eco1,timed_endpoints,18925
+chabahar_cor_eco1,wire_length_um,172672
 cor_tile,bench_cycles,32741
 cor_tile,bench_products_per_cycle,512
 cor_tile,cell_area_um2,1533.68
