@@ -64,8 +64,8 @@ ECO's repair alone, made it worse (294 cells). Two changes brought it to
 254: the copied cones read the end of a hold chain that fed the old cones
 (and of an input port's chain), so those chains keep their loads, and the
 ECO's timing repair keeps 2 ps of hold in hand. Sign-off's hold at FF on
-that layout was +11.7 ps, the same worst path as 1.1's (a scan hop in the
-level counters).
+that layout was +11.7 ps, on the same worst path as 1.1's
+(``write_data[57]`` to ``write_data[53]`` in the accumulator).
 
 The clean run
 -------------
@@ -112,7 +112,8 @@ The ECO's own figures (sign-off ``frozen`` and ``goals``, and
 M1 appears only as the first layer of the vias onto the cells' pins;
 signal wires run on M2 to M7, and M8, M9 and the supply grid are
 untouched. Of the 254 added cells, 163 are the copied cones, 17 the new
-flops and 74 the timing ECO's (71 hold buffers, 3 buffers). The new cells
+flops and 74 the timing ECO's (73 hold buffers and one buffer of the
+design repair). The new cells
 sit in the south strip between the second and third SRAM, by the AXI
 slave (doc/figures/chabahar_cor_eco1_cells.png).
 

@@ -64,8 +64,10 @@ whose rows the `--record` run at c894714 wrote.
 
 Release 1.2 differs from 1.1 only in the top's own logic: `DROPPED` and
 `CTRL.OVERRUN_IRQ_EN`, made as ECO 1 on 1.1's routed top. Release 1.1
-(`make ... LEVEL=chabahar_cor`) and 1.0 (`OUTLINE=1.0`) still build, each
-byte for byte as released.
+(`make ... LEVEL=chabahar_cor`) still builds byte for byte, as the clean
+run at c894714 showed. Release 1.0's outline (`OUTLINE=1.0`) was last
+shown to build byte for byte at 138c2d5; its flow files have not changed
+since, but it was not rebuilt at c894714.
 
 ## Targets and results
 
