@@ -126,9 +126,11 @@ Closed, at commit c894714:
   scan shift on the new chain lengths, and a fresh review (R4-1 to
   R4-12), each finding with its bench case or check.
 - Release 1.1's and 1.0's databases still build byte for byte.
-- CI (`make ci`, 15 steps) from a clean clone at c894714 passed 14 steps and
-  failed the new step for the ECO's bench, which ran the lock check alone
-  because make split its check list at the commas; 4b9d386 fixes that.
+- CI (`make ci`, 15 steps, about 19 minutes) passes from a clean clone
+  at 127ddbf, whose flow and checks are those of c894714 but for CI's ECO
+  step. At c894714 that step, new with the ECO's bench, failed, because
+  make split its check list at the commas and it ran the lock check
+  alone; 4b9d386 fixed it.
 
 Open:
 
