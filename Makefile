@@ -1,8 +1,6 @@
 # Chabahar-COR: synthesis and the physical flow, one level at a time.
 #
-#   make                          every result of both levels and of ECO 1
-#   make final LEVEL=chabahar_cor_eco1
-#                                 release 1.2: ECO 1 on the routed 1.1 top
+#   make                          every result of both levels
 #   make synth LEVEL=cor_tile     one stage of one level (synth, floorplan, place,
 #                                 cts, route, final)
 #   make picture                  the placed tile as doc/figures/cor_tile_placed.png
@@ -61,30 +59,35 @@ MACROS_chabahar_cor := fakeram_256x64
 BLOCKS_chabahar_cor := cor_tile
 PICTURE_SUPPLY_chabahar_cor := hidden
 
-# Release 1.2 is ECO 1 on the routed top of release 1.1. Its patches in eco/
+# An ECO on the routed top is a level of its own, named by ECO_LEVEL, with
+# its patches in eco/ and its sign-off configuration in signoff/. The patches
 # are applied to a copy of the sources in ECO_SRC. The ECO level synthesizes
 # that copy and changes a copy of the routed top (flow/eco.tcl), in a build
-# folder of its own, with the top's settings and constraints.
-ECO_LEVEL := chabahar_cor_eco1
+# folder of its own, with the top's settings and constraints. Head has no
+# ECO open: releases 1.0 to 1.2 rebuild from their own commits.
+ECO_LEVEL ?=
 ECO_SRC := build/$(ECO_LEVEL)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_START := build/chabahar_cor/final.odb
 # inputs held in both netlists while the patch compares them
 ECO_HELD := scan_en=0,test_mode=0
-TOP_chabahar_cor_eco1 := chabahar_cor
-CLOCKS_chabahar_cor_eco1 := clk axi_clk
-BLACKBOXES_chabahar_cor_eco1 := cor_tile
-MACROS_chabahar_cor_eco1 := fakeram_256x64
-BLOCKS_chabahar_cor_eco1 := cor_tile
-PICTURE_SUPPLY_chabahar_cor_eco1 := hidden
-SDC_LEVEL_chabahar_cor_eco1 := chabahar_cor
+ifneq ($(ECO_LEVEL),)
+TOP_$(ECO_LEVEL) := chabahar_cor
+CLOCKS_$(ECO_LEVEL) := clk axi_clk
+BLACKBOXES_$(ECO_LEVEL) := cor_tile
+MACROS_$(ECO_LEVEL) := fakeram_256x64
+BLOCKS_$(ECO_LEVEL) := cor_tile
+PICTURE_SUPPLY_$(ECO_LEVEL) := hidden
+SDC_LEVEL_$(ECO_LEVEL) := chabahar_cor
+RTL_LIST_$(ECO_LEVEL) := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+ESTIMATE_LEFS_$(ECO_LEVEL) = $(ESTIMATE_LEFS_chabahar_cor)
+endif
 
 # RTL from the level's design description where there is one
 DESIGN_JSON_cor_tile := designs/cor_tile.json
 DESIGN_JSON_chabahar_cor := design.json
 RTL_LIST_cor_tile := rtl/cor_pkg.sv rtl/clock_gate.sv rtl/cor_lag.sv rtl/cor_tile.sv
 RTL_LIST_chabahar_cor := rtl/cor_pkg.sv $(filter-out rtl/cor_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_LIST_chabahar_cor_eco1 := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(RTL_LIST_$(LEVEL)))
 
@@ -112,7 +115,7 @@ FLOW_COMMON := flow/open.tcl flow/asap7.tcl flow/$(LEVEL).tcl constraints/$(SDC_
 all:
 	$(MAKE) LEVEL=cor_tile handoff gds
 	$(MAKE) LEVEL=chabahar_cor handoff gds
-	$(MAKE) LEVEL=$(ECO_LEVEL) handoff gds
+	$(if $(ECO_LEVEL),$(MAKE) LEVEL=$(ECO_LEVEL) handoff gds)
 
 synth: $(BUILD)/synth.v $(BUILD)/constraints.done
 floorplan: $(BUILD)/floorplan.odb
@@ -369,9 +372,9 @@ doc/figures/$(LEVEL)_routed.png: $(BUILD)/final.odb flow/picture.tcl
 # the ECO's top's south strip with the cells that the ECO added marked
 ECO_PICTURE_AREA := 0 0 223.56 64.8
 
-picture-eco: doc/figures/chabahar_cor_eco1_cells.png
+picture-eco: doc/figures/$(ECO_LEVEL)_cells.png
 
-doc/figures/chabahar_cor_eco1_cells.png: build/$(ECO_LEVEL)/final.odb flow/eco_picture.tcl scripts/eco_picture.py
+doc/figures/$(ECO_LEVEL)_cells.png: build/$(ECO_LEVEL)/final.odb flow/eco_picture.tcl scripts/eco_picture.py
 	$(call run,picture_eco,env QT_QPA_PLATFORM=offscreen DEF_FILE=build/$(ECO_LEVEL)/final.def PICTURE=build/$(ECO_LEVEL)/strip.png PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=1600 LEF_FILES="$(LEF_FILES) $(BLOCK_LEFS)" $(OPENROAD) -exit -no_init flow/eco_picture.tcl)
 	python3 scripts/eco_picture.py $(ECO_START:.odb=.def) build/$(ECO_LEVEL)/final.def build/$(ECO_LEVEL)/strip.png "$(ECO_PICTURE_AREA)" $@
 
@@ -409,8 +412,6 @@ check-markers-selftest:
 # CI: the steps in order, each PASS or FAIL with its time and its log in
 # build/ci, then the count. A failed step does not stop the later ones.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
-# the ECO's bench on its patched copy of the sources
-CI_ECO_ONLY ?= lock,design,bench
 # the tile's coverage runs its extra bench too (the shadow clock count)
 CI_TILE_ONLY ?= design,bench,coverage
 CI_LOGS := build/ci
@@ -426,7 +427,6 @@ endef
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
 	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
-	$(call ci_step,eco_signoff_function,$(MAKE) eco-src && signoff run $(ECO_CONFIG) --only $(CI_ECO_ONLY) -j $(THREADS) --out build/signoff/$(ECO_LEVEL).function)
 	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(THREADS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
@@ -440,6 +440,7 @@ ci:
 	$(call ci_step,slvt_check,$(MAKE) check-slvt)
 	$(call ci_step,scan_shift_check,$(MAKE) check-scan)
 	$(call ci_step,four_state_reset_check,$(MAKE) check-xprop)
+	$(call ci_step,dropped_count_check,$(MAKE) check-dropped-count)
 	@passed=$$(grep -c '^PASS' $(CI_LOGS)/summary); failed=$$(grep -c '^FAIL' $(CI_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -469,8 +470,8 @@ check-bump-sources:
 check-slvt:
 	@python3 scripts/check_slvt.py $(call latest,cor_tile,.def) $(call latest,$(FLAT_TOP),.def) $(LEF_FILES)
 
-# The top that the checks across the levels read: release 1.1's, or the
-# ECO's with FLAT_TOP=chabahar_cor_eco1 (its logs then go to their own folder)
+# The top that the checks across the levels read: the routed top, or an
+# ECO's with FLAT_TOP=$(ECO_LEVEL) (its logs then go to their own folder)
 FLAT_TOP ?= chabahar_cor
 CHECKS_DIR := build/checks$(if $(filter chabahar_cor,$(FLAT_TOP)),,/$(FLAT_TOP))
 
@@ -487,7 +488,6 @@ FLAT_ENV = $(call flat_env,NETLIST) $(call flat_env,SPEF) $(call flat_env,WIRES)
 FLAT_ESTIMATES = $(foreach level,cor_tile $(FLAT_TOP),$(if $(call flat_routed,$(level)),,$(FLAT)/$(level).estimate.spef))
 ESTIMATE_LEFS_cor_tile :=
 ESTIMATE_LEFS_chabahar_cor := build/cor_tile/cor_tile.lef $(MACRO_LEF_fakeram_256x64)
-ESTIMATE_LEFS_chabahar_cor_eco1 := $(ESTIMATE_LEFS_chabahar_cor)
 
 $(FLAT)/%.estimate.spef: FORCE
 	@mkdir -p $(FLAT)
@@ -519,7 +519,7 @@ check-handoff:
 # the abstracts that the hand-off holds against their dies' notches
 check-abstract:
 	@status=0; for level in cor_tile $(FLAT_TOP); do \
-	    name=$$(echo $$level | sed 's/_eco1$$//'); \
+	    name=$$(echo $$level | sed 's/_eco[0-9]*$$//'); \
 	    python3 scripts/check_abstract.py build/$$level/handoff/$$name.lef build/$$level/final.def || status=1; \
 	done; exit $$status
 
@@ -546,38 +546,32 @@ eco-frozen:
 check-eco-frozen:
 	@python3 scripts/eco_frozen.py $(ECO_START:.odb=.def) build/$(ECO_LEVEL)/final.def $(ECO_CONFIG) --check
 
-# The ECO starts from release 1.1's routed levels exactly: their DEFs and
-# the top's netlist equal those of 1.1's clean sign-off run
+# An ECO starts from a release's routed levels exactly: their DEFs and the
+# top's netlist equal those of the release's clean sign-off run
 ECO_START_SUMS ?= eco/start.sha256
 
 check-eco-start:
 	@if grep -v '^#' $(ECO_START_SUMS) | sha256sum --check --quiet -; then \
-	    echo "PASS check-eco-start: $$(grep -vc '^#' $(ECO_START_SUMS)) files equal release 1.1's"; \
+	    echo "PASS check-eco-start: $$(grep -vc '^#' $(ECO_START_SUMS)) files equal the release's"; \
 	else \
-	    echo "FAIL check-eco-start: the levels differ from release 1.1's ($(ECO_START_SUMS))"; exit 1; \
+	    echo "FAIL check-eco-start: the levels differ from the release's ($(ECO_START_SUMS))"; exit 1; \
 	fi
 
-# DROPPED through its whole range, in a bench of the patched integration
-# control alone: 65,535 drops are too many for the top's bench
-ECO_COUNT_RTL ?= $(ECO_SRC)/rtl/integration_ctrl.sv
+# DROPPED through its whole range, in a bench of the integration control
+# alone: 65,535 drops are too many for the top's bench
+DROPPED_COUNT_RTL ?= rtl/integration_ctrl.sv
 
-check-eco-count: $(ECO_SRC)/applied
-	@python3 scripts/run_check.py dropped_count build/checks/$(ECO_LEVEL)/dropped_count.log --timeout 300 -- \
-	    $(SIM_RTL) $(ECO_SRC)/rtl/cor_pkg.sv $(ECO_COUNT_RTL) $(ECO_SRC)/tests/dropped_count_tb.sv --top dropped_count_tb
+check-dropped-count:
+	@python3 scripts/run_check.py dropped_count build/checks/dropped_count.log --timeout 300 -- \
+	    $(SIM_RTL) rtl/cor_pkg.sv $(DROPPED_COUNT_RTL) tests/dropped_count_tb.sv --top dropped_count_tb
 
-# four-state run of the ECO's RTL top with its patched bench
-check-eco-xprop: $(ECO_SRC)/applied
-	@python3 scripts/run_check.py check-xprop build/checks/$(ECO_LEVEL)/xprop.log --timeout 300 -- \
-	    env SIM_RTL="$(SIM_RTL)" python3 scripts/check_xprop.py --design $(ECO_SRC)/design.json \
-	    --bench $(ECO_SRC)/tests/xprop_tb.sv --work build/checks/$(ECO_LEVEL)/xprop
-
-.PHONY: eco-frozen check-eco-frozen check-eco-start check-eco-xprop check-eco-count
+.PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count
 .PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
-# Sign-off of every level from a clean checkout: the tile, release 1.1's
-# top and the ECO's top to their GDS and hand-off views, the sign-off
-# command on the tile, the project's own checks across the levels on each
-# top, and the sign-off command on both tops. Every step runs, each PASS or
+# Sign-off of every level from a clean checkout: the tile, the top and any
+# ECO's top to their GDS and hand-off views, the sign-off command on the
+# tile, the project's own checks across the levels on each top, and the
+# sign-off command on each top. Every step runs, each PASS or
 # FAIL with its log in build/signoff/steps, and the target fails if any
 # step failed. SIGNOFF_FLAGS goes to every sign-off run (--record after a
 # change that moves the figures, --release for a release).
@@ -585,7 +579,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop \
-    check-markers-selftest check-floorplan-selftest check-selftest
+    check-dropped-count check-markers-selftest check-floorplan-selftest check-selftest
 
 define signoff_step
 	@start=$$(date +%s); \
@@ -596,15 +590,17 @@ define signoff_step
 
 endef
 
-# The sign-off runs of release 1.1's top and of the ECO's top, side by
-# side, each with its own log and summary line
+# The sign-off runs of the top and of an ECO's top, side by side, each with
+# its own log and summary line
 define signoff_tops
 	@start=$$(date +%s); \
 	signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor \
-	    > $(SIGNOFF_LOGS)/top_signoff.log 2>&1 & top=$$!; \
-	signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL) \
-	    > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 & eco=$$!; \
-	for step in top_signoff:$$top eco_signoff:$$eco; do \
+	    > $(SIGNOFF_LOGS)/top_signoff.log 2>&1 & top=$$!; steps=top_signoff:$$top; \
+	if [ -n "$(ECO_LEVEL)" ]; then \
+	    signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL) \
+	        > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 & steps="$$steps eco_signoff:$$!"; \
+	fi; \
+	for step in $$steps; do \
 	    name=$${step%%:*}; \
 	    if wait $${step##*:}; then result=PASS; else result=FAIL; fi; \
 	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1); \
@@ -613,8 +609,8 @@ define signoff_tops
 	done
 endef
 
-# the ECO's own checks, and those across the levels on the ECO's top
-ECO_CHECKS := check-eco-start check-eco-frozen check-slvt check-clock check-flat check-handoff check-abstract check-scan check-eco-xprop check-eco-count
+# an ECO's own checks, and those across the levels on the ECO's top
+ECO_CHECKS := $(if $(ECO_LEVEL),check-eco-start check-eco-frozen check-slvt check-clock check-flat check-handoff check-abstract check-scan)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
@@ -622,7 +618,7 @@ signoff:
 	$(call signoff_step,tile_handoff,$(MAKE) handoff gds LEVEL=cor_tile)
 	$(call signoff_step,tile_signoff,signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile)
 	$(call signoff_step,top_handoff,$(MAKE) handoff gds LEVEL=chabahar_cor)
-	$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL))
+	$(if $(ECO_LEVEL),$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL)))
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))

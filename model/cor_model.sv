@@ -17,8 +17,11 @@ package cor_model_pkg;
   localparam int FLIP_SLACK = 16;
 
   typedef enum int {RUNNING, KEPT, DROPPED, ABANDONED} fate_e;
-  typedef enum int {F_READY, F_OVERRUN, F_ABANDONED, F_BUSY, F_SEQ, F_IRQ_EN} field_e;
-  localparam int FIELDS = 6;
+  typedef enum int {F_READY, F_OVERRUN, F_ABANDONED, F_BUSY, F_SEQ, F_IRQ_EN, F_DROPPED,
+                    F_OVERRUN_IRQ_EN} field_e;
+  localparam int FIELDS = 8;
+  localparam int DROPPED_MAX = 'hFFFF;
+  localparam int OPEN = 32'h7FFF_FFFF;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -147,6 +150,7 @@ package cor_model_pkg;
     bit enable;
     bit align;
     bit irq_en;
+    bit overrun_irq_en;
     int dumps_reg;
     byte unsigned thresh[8];
 
@@ -164,6 +168,9 @@ package cor_model_pkg;
     int thresh_changes[$];
     cor_integration current;
     cor_integration pending_flip;
+    cor_integration fate_pending;
+    int fate_boundary;
+    cor_change overrun_pending;
     cor_integration integrations[$];
     bit ready;
     bit overrun;
@@ -186,6 +193,7 @@ package cor_model_pkg;
       enable = 0;
       align = 0;
       irq_en = 0;
+      overrun_irq_en = 0;
       dumps_reg = 0;
       foreach (thresh[s]) thresh[s] = 0;
       epoch = 0;
@@ -210,6 +218,9 @@ package cor_model_pkg;
       thresh_changes.delete();
       current = null;
       pending_flip = null;
+      fate_pending = null;
+      fate_boundary = -1;
+      overrun_pending = null;
       integrations.delete();
       ready = 0;
       overrun = 0;
@@ -223,6 +234,7 @@ package cor_model_pkg;
         changes[f].delete();
       end
       init_value[F_IRQ_EN] = irq_en;
+      init_value[F_OVERRUN_IRQ_EN] = overrun_irq_en;
       buffer_changes.delete();
       count_changes.delete();
     endfunction
@@ -237,9 +249,11 @@ package cor_model_pkg;
     function void axi_reset(int at);
       if (enable || align) control_event(at, "AXI reset");
       if (irq_en) log_change(F_IRQ_EN, at - SETTLE, at + SETTLE, 0, null);
+      if (overrun_irq_en) log_change(F_OVERRUN_IRQ_EN, at - SETTLE, at + SETTLE, 0, null);
       enable = 0;
       align = 0;
       irq_en = 0;
+      overrun_irq_en = 0;
       dumps_reg = 0;
       foreach (thresh[s]) begin
         if (thresh[s] != 0 && at >= 0) thresh_changes.push_back(at);
@@ -357,7 +371,6 @@ package cor_model_pkg;
     function void boundary(int b, bit named, bit moved);
       bit completed = 0;
       bit was_busy = (current != null);
-      cor_change entry;
 
       if (b - last_control <= GUARD)
         report($sformatf("boundary %0d is %0d cycles after a control write at %0d", b,
@@ -370,24 +383,9 @@ package cor_model_pkg;
         if (b == current.stop) begin
           completed = 1;
           if (verbose) $display("model: integration %0d..%0d kept %0d", current.start, b, !ready);
-          if (!ready) begin
-            seq++;
-            current.fate = KEPT;
-            current.seq = seq;
-            ready = 1;
-            pending_flip = current;
-            log_change(F_READY, b + 1, b + FLIP_LIMIT + FLIP_SLACK, 1, null);
-            log_change(F_SEQ, b + 1, b + FLIP_LIMIT + FLIP_SLACK, seq, null);
-            entry = new(b - GUARD, b + GUARD, 0, current);
-            count_changes.push_back(entry);
-            entry = new(b + 1, b + FLIP_LIMIT + FLIP_SLACK, 0, current);
-            buffer_changes.push_back(entry);
-          end else begin
-            current.fate = DROPPED;
-            dropped_count++;
-            if (!overrun) log_change(F_OVERRUN, b - GUARD, b + GUARD, 1, null);
-            overrun = 1;
-          end
+          if (fate_boundary == b) fate_pending = current;
+          else if (!ready) keep(current, b);
+          else drop(current, b);
           current = null;
         end else if (named || !enable) begin
           if (verbose) $display("model: integration %0d..%0d abandoned at %0d", current.start, current.stop, b);
@@ -412,6 +410,70 @@ package cor_model_pkg;
       if (verbose)
         $display("model: boundary %0d named %0d moved %0d, running %0d..%0d", b, named, moved,
                  running_start(), running_start() + running_dumps() * DUMP);
+    endfunction
+
+    function void keep(cor_integration rec, int b);
+      cor_change entry;
+      seq++;
+      rec.fate = KEPT;
+      rec.seq = seq;
+      ready = 1;
+      pending_flip = rec;
+      log_change(F_READY, b + 1, b + FLIP_LIMIT + FLIP_SLACK, 1, null);
+      log_change(F_SEQ, b + 1, b + FLIP_LIMIT + FLIP_SLACK, seq, null);
+      entry = new(b - GUARD, b + GUARD, 0, rec);
+      count_changes.push_back(entry);
+      entry = new(b + 1, b + FLIP_LIMIT + FLIP_SLACK, 0, rec);
+      buffer_changes.push_back(entry);
+    endfunction
+
+    // DROPPED counts every drop and holds at its top
+    function void drop(cor_integration rec, int b);
+      rec.fate = DROPPED;
+      dropped_count++;
+      if (dropped_count <= DROPPED_MAX) log_change(F_DROPPED, b - GUARD, b + GUARD, dropped_count, null);
+      if (!overrun) log_change(F_OVERRUN, b - GUARD, b + GUARD, 1, null);
+      overrun = 1;
+    endfunction
+
+    // A RELEASE that the bench writes at boundary b, where it meets the fate
+    // decision. Either order is allowed, so the integration that completes
+    // there waits for fate_seen, which gives the outcome that the bench read.
+    function void fate_free(int b);
+      fate_boundary = b;
+      fate_pending = null;
+    endfunction
+
+    function void fate_seen(int at, bit kept);
+      cor_integration rec = fate_pending;
+      int b = fate_boundary;
+      fate_boundary = -1;
+      fate_pending = null;
+      if (rec == null) begin
+        report($sformatf("no integration completed at the contested boundary %0d", b));
+        return;
+      end
+      if (ready) begin
+        ready = 0;
+        log_change(F_READY, at - SETTLE, at + SETTLE, 0, null);
+      end
+      if (kept) keep(rec, b);
+      else drop(rec, b);
+    endfunction
+
+    // A STATUS W1C of OVERRUN that the bench writes at a drop. Until
+    // overrun_seen gives the outcome, any value may be read from 'from' on.
+    function void overrun_free(int from);
+      overrun_pending = new(from, OPEN, overrun, null);
+      changes[F_OVERRUN].push_back(overrun_pending);
+    endfunction
+
+    function void overrun_seen(int at, bit value);
+      if (overrun_pending == null) return;
+      overrun_pending.to = at;
+      overrun_pending.value = value;
+      overrun_pending = null;
+      overrun = value;
     endfunction
 
     // READY seen high by the bench (irq or STATUS) at core index 'at'
@@ -445,9 +507,12 @@ package cor_model_pkg;
         'h004: begin
           if (data[0] != enable || data[1] != align) control_event(at, "CTRL write");
           if (data[2] != irq_en) log_change(F_IRQ_EN, at - SETTLE, at + SETTLE, data[2], null);
+          if (data[3] != overrun_irq_en)
+            log_change(F_OVERRUN_IRQ_EN, at - SETTLE, at + SETTLE, data[3], null);
           enable = data[0];
           align = data[1];
           irq_en = data[2];
+          overrun_irq_en = data[3];
         end
         'h008: begin
           if (data[13:0] != dumps_reg) control_event(at, "DUMPS write");
@@ -647,7 +712,7 @@ package cor_model_pkg;
       end else begin
         case (a)
           'h000: data = 32'h434F0000 + lags;
-          'h004: data = {irq_en, align, enable};
+          'h004: data = {overrun_irq_en, irq_en, align, enable};
           'h008: data = dumps_reg;
           'h00C: begin
             expect_field(F_READY, at, value, c);
@@ -668,23 +733,64 @@ package cor_model_pkg;
             data = value;
             care = c ? '1 : '0;
           end
+          'h018: expect_dropped(at, data, care);
           default: data = 0;
         endcase
       end
     endfunction
 
-    function void irq_expect(int at, output bit value, output bit care);
-      int ready_value, enable_value;
-      bit ready_care, enable_care;
-      expect_field(F_READY, at, ready_value, ready_care);
-      expect_field(F_IRQ_EN, at, enable_value, enable_care);
-      if ((ready_care && ready_value == 0) || (enable_care && enable_value == 0)) begin
+    // DROPPED near a drop reads the old or the new count, so only the bits
+    // that the two share are compared there
+    function void expect_dropped(int at, output logic [31:0] data, output logic [31:0] care);
+      int older = 0;
+      data = 0;
+      care = '1;
+      foreach (changes[F_DROPPED][i]) begin
+        cor_change entry = changes[F_DROPPED][i];
+        if (at > entry.to) begin
+          data = entry.value;
+        end else if (at >= entry.from) begin
+          older = data;
+          data = entry.value;
+          care[15:0] = ~(older[15:0] ^ data[15:0]);
+        end
+      end
+    endfunction
+
+    // One source of irq, a status bit and its enable; care is low where
+    // either may be mid-change
+    function void irq_term(field_e status, field_e mask, int at, output bit value, output bit care);
+      int status_value, mask_value;
+      bit status_care, mask_care;
+      expect_field(status, at, status_value, status_care);
+      expect_field(mask, at, mask_value, mask_care);
+      if ((status_care && status_value == 0) || (mask_care && mask_value == 0)) begin
         value = 0;
         care = 1;
       end else begin
         value = 1;
-        care = ready_care && enable_care;
+        care = status_care && mask_care;
       end
+    endfunction
+
+    function void irq_expect(int at, output bit value, output bit care);
+      bit ready_value, ready_care, overrun_value, overrun_care;
+      irq_term(F_READY, F_IRQ_EN, at, ready_value, ready_care);
+      irq_term(F_OVERRUN, F_OVERRUN_IRQ_EN, at, overrun_value, overrun_care);
+      if ((ready_care && ready_value) || (overrun_care && overrun_value)) begin
+        value = 1;
+        care = 1;
+      end else begin
+        value = 0;
+        care = ready_care && overrun_care;
+      end
+    endfunction
+
+    // irq high shows READY only where the overrun source is known to be off
+    function bit irq_shows_ready(int at);
+      bit value, care;
+      irq_term(F_OVERRUN, F_OVERRUN_IRQ_EN, at, value, care);
+      return care && !value;
     endfunction
 
     // Next boundary that the current state can reach, for the bench's timing

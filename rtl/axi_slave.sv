@@ -41,6 +41,7 @@ module axi_slave (
   input  logic          abandoned,
   input  logic          busy,
   input  logic [31:0]   seq,
+  input  logic [15:0]   dropped,
   input  logic [1599:0] counts,
 
   output logic          buf_rd_req,
@@ -55,6 +56,7 @@ module axi_slave (
   localparam logic [10:0] ADDR_STATUS = 11'h003;
   localparam logic [10:0] ADDR_RELEASE = 11'h004;
   localparam logic [10:0] ADDR_SEQ = 11'h005;
+  localparam logic [10:0] ADDR_DROPPED = 11'h006;
 
   localparam logic [31:0] ID_VALUE = 32'h434F_0000 + 32'(cor_pkg::LAGS);
 
@@ -155,6 +157,7 @@ module axi_slave (
   logic            write_release;
   logic            write_thresh;
   logic            irq_enable;
+  logic            overrun_irq_enable;
   logic [7:0][7:0] thresh;
 
   assign write_addr = s_axi_awaddr[12:2];
@@ -169,6 +172,7 @@ module axi_slave (
       enable <= 1'b0;
       align <= 1'b0;
       irq_enable <= 1'b0;
+      overrun_irq_enable <= 1'b0;
       dumps <= '0;
       thresh <= '0;
       status_clear <= 3'b000;
@@ -177,6 +181,7 @@ module axi_slave (
         enable <= s_axi_wdata[0];
         align <= s_axi_wdata[1];
         irq_enable <= s_axi_wdata[2];
+        overrun_irq_enable <= s_axi_wdata[3];
       end
       if (write_taken && write_dumps) begin
         dumps <= s_axi_wdata[13:0];
@@ -224,10 +229,11 @@ module axi_slave (
     end else begin
       case (read_addr)
         ADDR_ID: read_word = ID_VALUE;
-        ADDR_CTRL: read_word = {29'd0, irq_enable, align, enable};
+        ADDR_CTRL: read_word = {28'd0, overrun_irq_enable, irq_enable, align, enable};
         ADDR_DUMPS: read_word = {18'd0, dumps};
         ADDR_STATUS: read_word = {28'd0, busy, abandoned, overrun, ready};
         ADDR_SEQ: read_word = seq;
+        ADDR_DROPPED: read_word = {16'd0, dropped};
         default: read_word = '0;
       endcase
     end
@@ -244,7 +250,7 @@ module axi_slave (
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= ready & irq_enable;
+      irq <= (ready & irq_enable) | (overrun & overrun_irq_enable);
     end
   end
 

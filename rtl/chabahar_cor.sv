@@ -83,6 +83,7 @@ module chabahar_cor (
   logic          abandoned;
   logic          busy;
   logic [31:0]   seq;
+  logic [15:0]   dropped;
   logic          sample_enable;
   logic [1:0]    ctl_req;
   logic          readout_start;
@@ -116,7 +117,8 @@ module chabahar_cor (
     .overrun       (overrun),
     .abandoned     (abandoned),
     .busy          (busy),
-    .seq           (seq)
+    .seq           (seq),
+    .dropped       (dropped)
   );
 
   axi_slave u_axi_slave (
@@ -151,6 +153,7 @@ module chabahar_cor (
     .abandoned     (abandoned),
     .busy          (busy),
     .seq           (seq),
+    .dropped       (dropped),
     .counts        (counts),
     .buf_rd_req    (buf_rd_req),
     .buf_rd_word   (buf_rd_word),

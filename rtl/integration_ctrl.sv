@@ -29,7 +29,8 @@ module integration_ctrl (
   output logic        overrun,
   output logic        abandoned,
   output logic        busy,
-  output logic [31:0] seq
+  output logic [31:0] seq,
+  output logic [15:0] dropped
 );
 
   localparam logic [1:0] MODE_DISCARD = 2'd0;
@@ -174,8 +175,10 @@ module integration_ctrl (
     end
   end
 
-  // Status and sequence number. The clear requests come from the AXI side and
-  // last one AXI cycle, two core edges, so only their first edge acts.
+  // Status, sequence number and count of dropped integrations. The clear
+  // requests come from the AXI side and last one AXI cycle, two core edges,
+  // so only their first edge acts. A drop sets OVERRUN ahead of a clear in
+  // the same cycle, and is counted either way.
   logic [2:0] clear_last;
   logic [2:0] clear_now;
 
@@ -188,6 +191,7 @@ module integration_ctrl (
       overrun <= 1'b0;
       abandoned <= 1'b0;
       seq <= '0;
+      dropped <= '0;
     end else begin
       clear_last <= status_clear;
       ready <= flip | (ready & ~clear_now[0]);
@@ -195,6 +199,9 @@ module integration_ctrl (
       abandoned <= (boundary & abandon) | (abandoned & ~clear_now[2]);
       if (flip) begin
         seq <= seq + 32'd1;
+      end
+      if (boundary && drop && dropped != 16'hFFFF) begin
+        dropped <= dropped + 16'd1;
       end
     end
   end

@@ -2,6 +2,7 @@
 # Damaged copies of each own check's inputs, each of which that check must
 # fail with the expected line, while the clean input does not show that line.
 #   python3 scripts/check_selftest.py pairs slvt ...
+import hashlib
 import os
 import pathlib
 import re
@@ -322,49 +323,62 @@ def bump_sources_cases():
 
 # ECO start: one level's sum changed by a digit; the count of dropped
 # integrations wrapping past 0xFFFF; ECO exceptions: one removed cell left
-# out of the list, one name that the layout does not change added
+# out of the list, one name that the layout does not change added. With no
+# ECO open, the start is the routed top and the ECO's layout a copy of it
+# with one cell removed and one moved.
 def eco_cases():
-    sums = pathlib.Path("eco/start.sha256")
-    config = pathlib.Path("signoff/chabahar_cor_eco1.toml")
-    final_def = pathlib.Path("build/chabahar_cor_eco1/final.def")
-    if not final_def.exists():
-        raise SystemExit(f"FAIL selftest: no {final_def}; make final LEVEL=chabahar_cor_eco1 first")
-    text = sums.read_text()
     start_def = TOP / "final.def"
+    tile_def = TILE / "final.def"
+    for path in (start_def, tile_def):
+        if not path.exists():
+            raise SystemExit(f"FAIL selftest: no {path}; make final of both levels first")
 
     def start_command(file):
         return ["make", "--no-print-directory", "check-eco-start", f"ECO_START_SUMS={file}"]
 
-    changed = substitute(text, r"^([0-9a-f])(\S*  build/chabahar_cor/final\.def)",
+    sums = "".join(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}\n" for path in (tile_def, start_def))
+    changed = substitute(sums, r"^([0-9a-f])(\S*  build/chabahar_cor/final\.def)",
                          lambda match: f"{'1' if match.group(1) != '1' else '2'}{match.group(2)}")
-    yield "eco_start", start_command(sums), [
+    yield "eco_start", start_command(damage("start.sha256", sums)), [
         ("sum_changed", start_command(damage("start.sum_changed.sha256", changed)),
-         r"FAIL check-eco-start: the levels differ from release 1.1's"),
+         r"FAIL check-eco-start: the levels differ from the release's"),
+    ]
+
+    count_rtl = pathlib.Path("rtl/integration_ctrl.sv")
+
+    def count_command(file):
+        return ["make", "--no-print-directory", "check-dropped-count", f"DROPPED_COUNT_RTL={file}"]
+
+    wraps = substitute(count_rtl.read_text(), r"boundary && drop && dropped != 16'hFFFF", "boundary && drop")
+    yield "dropped_count", count_command(count_rtl), [
+        ("count_wraps", count_command(damage("integration_ctrl.count_wraps.sv", wraps)),
+         r"FAIL dropped_count .*: moved off the top"),
     ]
 
     def frozen_command(file):
         return ["python3", "scripts/eco_frozen.py", str(start_def), str(final_def), str(file), "--check"]
 
-    count_rtl = pathlib.Path("build/chabahar_cor_eco1/src/rtl/integration_ctrl.sv")
-    if not count_rtl.exists():
-        raise SystemExit(f"FAIL selftest: no {count_rtl}; make eco-src first")
-
-    def count_command(file):
-        return ["make", "--no-print-directory", "check-eco-count", f"ECO_COUNT_RTL={file}"]
-
-    wraps = substitute(count_rtl.read_text(), r"boundary && drop && dropped != 16'hFFFF", "boundary && drop")
-    yield "eco_count", count_command(count_rtl), [
-        ("count_wraps", count_command(damage("integration_ctrl.count_wraps.sv", wraps)),
-         r"FAIL dropped_count .*: moved off the top"),
-    ]
-
+    text = start_def.read_text()
+    cells = re.findall(r"^    - (_\d+_) (\w+) \+ PLACED \( (\d+) (\d+) \)", text, re.M)
+    if len(cells) < 2:
+        raise SystemExit(f"FAIL selftest: fewer than two placed logic cells in {start_def}")
+    (removed, *_), (moved, master, x, y) = cells[:2]
+    final_text = substitute(text, rf"^    - {removed} .*?;\n", "", count=1)
+    final_text = substitute(final_text, rf"^(    - {moved} {master} \+ PLACED \( ){x}",
+                            lambda match: f"{match.group(1)}{int(x) + 54}")
+    final_def = damage("eco.final.def", final_text)
+    config = damage("eco.toml", "[frozen]\n# except list: written by scripts/eco_frozen.py (make eco-frozen)\n"
+                    "# end of the except list\n")
+    status, output = run(["python3", "scripts/eco_frozen.py", str(start_def), str(final_def), str(config)])
+    if status:
+        raise SystemExit(f"FAIL selftest: eco_frozen.py did not write {config}: {output.strip()}")
     listing = config.read_text()
-    missing = substitute(listing, r'^    "_\w+_",\n', "")
+    missing = substitute(listing, rf'^    "{removed}",\n', "")
     extra = substitute(listing, r'^except = \[\n', 'except = [\n    "_00000000_",\n')
     yield "eco_frozen", frozen_command(config), [
-        ("cell_left_out", frozen_command(damage("eco1.cell_left_out.toml", missing)),
+        ("cell_left_out", frozen_command(damage("eco.cell_left_out.toml", missing)),
          r"FAIL eco-frozen: .* lists other exceptions than the layout's"),
-        ("name_added", frozen_command(damage("eco1.name_added.toml", extra)),
+        ("name_added", frozen_command(damage("eco.name_added.toml", extra)),
          r"FAIL eco-frozen: .* lists other exceptions than the layout's"),
     ]
 
