@@ -381,11 +381,106 @@ judges the array as well as the SRAMs.
 SLVT cells may be at most 28% of all cells, counted over the 16 tiles and
 the top, for the rack's power and cooling budget. LVT is unrestricted.
 
+Clock gates
+~~~~~~~~~~~
+
+The block's power is dynamic: leakage is 0.007 mW of a tile's 5.5 mW
+in release 1.2, so swapping thresholds recovers nothing. Most of it goes
+into clocking flops, and release 1.3 gates the clocks of the registers
+that the workload leaves unchanged in most cycles. Every gate is the
+kit's ICG behind the ``clock_gate`` wrapper, and ``scan_en`` drives its
+test enable, so each gate is open in scan shift. A gate's enable is timed
+at the gate (the sign-off times ICG enables), and each gated register is
+written so that its next state is right only when its gate is enabled,
+so a clock pulse without cause gives a wrong result that the benches see.
+
+==================  ======  =============================================
+gate                count   enabled in a cycle with
+==================  ======  =============================================
+lag shadow          32 a    the tile's local dump or shift
+                    tile
+lag sum, high bits  64 a    a dump, or a carry or borrow out of the low
+                    tile    four bits of that sum
+SRAM clock          4       the macro's registered chip enable
+level counter       192     a reset, the segment's restart, or a count
+segment                     into the segment
+snapshot bank       24      the segment's snapshot
+==================  ======  =============================================
+
 Each lag's shadow registers sit behind one clock gate, enabled by the
 tile's local dump or shift. They are clocked in the cycle of a dump and
 in the 515 shift cycles of the readout after it (516 pulses a readout,
-row r one cycle after row r - 1) and in no other cycle. The sums, the X
-taps and the Y registers run free.
+row r one cycle after row r - 1) and in no other cycle. The X taps and
+the Y registers run free.
+
+Each of a lag's two 15-bit sums (bits [15:1] of the sum) is split into
+its low four bits, clocked every cycle, and its high eleven bits. A step
+adds -9 to +9, so the carry out of the low bits is -1, 0 or +1, and the
+high bits change only on a carry or a borrow, or on a dump, when the sum
+restarts from the step and the high bits take the step's carry. Their
+gate opens in exactly those cycles. Their next state is the high bits
+plus one unless the carry is a borrow (minus one) or the cycle dumps, so
+a pulse without a carry adds one. The workload's sums toggle bit 4 in
+0.27 of the cycles, which is the high gates' duty. Four low bits is the
+cheapest split for that workload within a twentieth of a flop per sum
+(4 + 11 x 0.27 = 7.0 flop clocks a cycle, five bits 6.4, six 6.6, all
+against 15 free-running).
+
+Each SRAM macro's clock passes a gate enabled by the macro's registered
+chip enable, which the macro samples at the same edge. The macro's
+Liberty charges 2.69 pJ for every clock cycle, enabled or not, and the
+chip enables are high in 0.10 to 0.11 of the workload's cycles. The gate
+stands beside the macro's clock pin and takes the place of the buffer
+that hangs the macro on the register tree (see Clocking), so the macro
+keeps its 50 ps lead.
+
+Each segment of each level counter is clocked only in a cycle in which
+it is reset, restarts or counts: its next state is its count plus one
+unless it restarts or resets. In the workload a counter's first segment
+counts in a quarter of the cycles and the upper two segments almost
+never.
+
+Power recovery in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 drew 119.74 mW on the workload at TT, with the SRAMs' figures
+estimates (runs record "Release 1.3: power recovery"). The tiles were
+88.19 mW of it (16 x 5.512), the SRAMs 23.99 mW (the specification's
+3 mW each plus 3.0 mW of Liberty clock-pin energy each), and the top's
+own logic 7.56 mW. Release 1.3 aims at 101.8 mW or less at the same clock.
+Each change below comes from that measurement, with the saving it
+predicts and its costs.
+
+========================  ==========================  ============  ==========================================
+change                    measured in 1.2             predicted     costs
+========================  ==========================  ============  ==========================================
+SRAM clock gates          11.44 mW of clock-pin       10.2 mW       four ICGx5 cells, one beside each macro's
+                          energy, chip enables high                 clock pin; the chip enable register now
+                          in 0.10 to 0.11 of cycles                 also feeds the gate, whose clock leads the
+                                                                    registers'; the gate is open in scan shift
+lag sum high-bit gates    the sums' 960 flops draw    0.6 mW a      64 ICGs and 70 um2 (5%) more cells a
+                          1.45 mW a tile, and bit 4   tile, 9.6 mW  tile, so 1.1's fixed core goes from 75%
+                          toggles in 0.27 of cycles   at the top    to 78.5% at the floorplan; the gate enable
+                                                                    passes the low bits' adder; the gates are
+                                                                    open in scan shift
+no root buffer behind     64 BUFx12f at 2.3 uW each   0.15 mW a     the gate's own cell drives its 11 flops
+the sum gates             behind the sum gates        tile, 2.4 mW
+level counter gates       1,600 flops draw 2.07 mW,   1.7 mW        192 ICGs in the strip, reset joins each
+                          the first segments toggle                 gate's enable
+                          in 0.25 of cycles, the
+                          others almost never
+========================  ==========================  ============  ==========================================
+
+Together they predict about 96 mW. We leave alone:
+
+* the shadow registers. The tile's figure comes from row 0's tile, which
+  shifts every byte of its column for the whole window, so gating the
+  northern rows' shifts would not show in it.
+* the X taps, which change every cycle.
+* the thresholds. Leakage is 0.5% of the block.
+* the top's 5,367 hold buffers on the sample-port paths (0.45 mW). These
+  come from the ports' 0 ps minimum input delay, which the specification
+  sets.
 
 A discarded window costs no SRAM access. The accumulator writes only for
 a window that starts an integration or is added to one, and then writes

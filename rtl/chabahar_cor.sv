@@ -465,6 +465,7 @@ module chabahar_cor (
   lta u_lta (
     .clk           (clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .chain_byte    (chain_byte),
     .readout_start (readout_start),
     .readout_mode  (readout_mode),

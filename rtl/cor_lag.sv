@@ -56,13 +56,67 @@ module cor_lag (
   assign im_from_re = both_valid ? half_product(x_out[1:0], y[3:2]) : 4'sd0;
   assign im_from_im = both_valid ? half_product(x_out[3:2], {~y[1], y[0]}) : 4'sd0;
 
-  // sums, bits [15:1]
-  logic signed [14:0] sum_re;
-  logic signed [14:0] sum_im;
+  // Sums, bits [15:1]. The low bits take each step (-9 to +9), and the high bits are
+  // clocked only on a dump or on a carry or borrow out of the low bits.
+  // A step is at most 9, so that carry is never more than one. The high
+  // bits' next state assumes a carry unless a borrow or a dump says
+  // otherwise, so a pulse without cause shows as a wrong sum. Without a
+  // valid pair the step is 0 and nothing carries; the enable says so
+  // outright, so that it is known from reset while the low bits are not.
+  localparam int LOW = 4;
+
+  logic [LOW-1:0]        low_re;
+  logic [LOW-1:0]        low_im;
+  logic [14-LOW:0]       high_re;
+  logic [14-LOW:0]       high_im;
+  logic [LOW-1:0]        low_re_base;
+  logic [LOW-1:0]        low_im_base;
+  logic signed [LOW+1:0] low_re_next;
+  logic signed [LOW+1:0] low_im_next;
+  logic signed [1:0]     carry_re;
+  logic signed [1:0]     carry_im;
+
+  assign low_re_base = dump ? '0 : low_re;
+  assign low_im_base = dump ? '0 : low_im;
+  assign low_re_next = $signed({2'b00, low_re_base}) + (LOW+2)'(re_from_re) + (LOW+2)'(re_from_im) + (LOW+2)'(both_valid);
+  assign low_im_next = $signed({2'b00, low_im_base}) + (LOW+2)'(im_from_re) + (LOW+2)'(im_from_im) + (LOW+2)'(both_valid);
+  assign carry_re = low_re_next[LOW+1:LOW];
+  assign carry_im = low_im_next[LOW+1:LOW];
 
   always_ff @(posedge clk) begin
-    sum_re <= (dump ? 15'sd0 : sum_re) + 15'(re_from_re) + 15'(re_from_im) + 15'(both_valid);
-    sum_im <= (dump ? 15'sd0 : sum_im) + 15'(im_from_re) + 15'(im_from_im) + 15'(both_valid);
+    low_re <= low_re_next[LOW-1:0];
+    low_im <= low_im_next[LOW-1:0];
+  end
+
+  logic high_re_clk;
+  logic high_im_clk;
+
+  clock_gate u_high_re_gate (
+    .clk         (clk),
+    .enable      (dump | (both_valid & (carry_re != 2'sd0))),
+    .test_enable (scan_en),
+    .gclk        (high_re_clk)
+  );
+
+  clock_gate u_high_im_gate (
+    .clk         (clk),
+    .enable      (dump | (both_valid & (carry_im != 2'sd0))),
+    .test_enable (scan_en),
+    .gclk        (high_im_clk)
+  );
+
+  always_ff @(posedge high_re_clk) begin
+    if (dump)
+      high_re <= (15-LOW)'(carry_re);
+    else
+      high_re <= high_re + {{(14-LOW){carry_re[1]}}, 1'b1};
+  end
+
+  always_ff @(posedge high_im_clk) begin
+    if (dump)
+      high_im <= (15-LOW)'(carry_im);
+    else
+      high_im <= high_im + {{(14-LOW){carry_im[1]}}, 1'b1};
   end
 
   // shadow bytes, re[15:8] first towards chain_out
@@ -80,7 +134,7 @@ module cor_lag (
     if (shift)
       shadow <= {shadow[23:0], chain_in};
     else
-      shadow <= {sum_re, 1'b0, sum_im, 1'b0};
+      shadow <= {high_re, low_re, 1'b0, high_im, low_im, 1'b0};
   end
 
   assign chain_out = shadow[31:24];

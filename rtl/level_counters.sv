@@ -65,13 +65,25 @@ module level_counters (
     end
 
     for (genvar i = 0; i < 64; i++) begin : g_count
-      always_ff @(posedge clk) begin
+      // A segment is clocked only when it counts, restarts or is reset, and
+      // its next state assumes a count, so a pulse without cause shows as a
+      // wrong count.
+      logic count_clk;
+
+      clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n | clear_stage[j] | carry_in[i]),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
         if (!rst_n) begin
           count[i] <= '0;
         end else if (clear_stage[j]) begin
           count[i] <= WIDTH'(carry_in[i]);
         end else begin
-          count[i] <= count[i] + WIDTH'(carry_in[i]);
+          count[i] <= count[i] + 1'b1;
         end
       end
 

@@ -8,6 +8,7 @@ module lta
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic [3:0][7:0] chain_byte,
   input  logic            readout_start,
   input  logic [1:0]      readout_mode,
@@ -214,39 +215,43 @@ module lta
   end
 
   sram_256x64 u_sram_0 (
-    .clk   (clk),
-    .ce    (macro_ce[0]),
-    .we    (macro_we[0]),
-    .addr  (macro_addr[0]),
-    .wdata (write_data[0]),
-    .rdata (read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_ce[0]),
+    .we          (macro_we[0]),
+    .addr        (macro_addr[0]),
+    .wdata       (write_data[0]),
+    .rdata       (read_data[0])
   );
 
   sram_256x64 u_sram_1 (
-    .clk   (clk),
-    .ce    (macro_ce[1]),
-    .we    (macro_we[1]),
-    .addr  (macro_addr[1]),
-    .wdata (write_data[1]),
-    .rdata (read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_ce[1]),
+    .we          (macro_we[1]),
+    .addr        (macro_addr[1]),
+    .wdata       (write_data[1]),
+    .rdata       (read_data[1])
   );
 
   sram_256x64 u_sram_2 (
-    .clk   (clk),
-    .ce    (macro_ce[2]),
-    .we    (macro_we[2]),
-    .addr  (macro_addr[2]),
-    .wdata (write_data[0]),
-    .rdata (read_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_ce[2]),
+    .we          (macro_we[2]),
+    .addr        (macro_addr[2]),
+    .wdata       (write_data[0]),
+    .rdata       (read_data[2])
   );
 
   sram_256x64 u_sram_3 (
-    .clk   (clk),
-    .ce    (macro_ce[3]),
-    .we    (macro_we[3]),
-    .addr  (macro_addr[3]),
-    .wdata (write_data[1]),
-    .rdata (read_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_ce[3]),
+    .we          (macro_we[3]),
+    .addr        (macro_addr[3]),
+    .wdata       (write_data[1]),
+    .rdata       (read_data[3])
   );
 
   // sums, 32-bit with the tile words sign-extended; the read data of word A

@@ -44,6 +44,23 @@ files = [
 defines = ["SHADOW_COUNT"]
 plusargs = ["+test=workload", "+test=dr4_offset"]
 
+# The tile alone, with the lags' sums kept from the specification's
+# arithmetic and every pulse of the sums' clock gates counted against the
+# cycles with a dump, a carry or a borrow. Its own clock gate model reports
+# each gate's latch to the count.
+[[extra_bench]]
+top = "tile_gates_tb"
+files = [
+    "rtl/cor_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/cor_lag.sv",
+    "rtl/cor_tile.sv",
+    "tests/models/gate_activity.sv",
+    "tests/models/ICGx1_ASAP7_75t_R.sv",
+    "tests/tile_gates_tb.sv",
+]
+plusargs = ["+test=random", "+test=random_sparse", "+test=correlated", "+test=dump_cases", "+test=low_sweep", "+test=wrap", "+test=idle", "+test=scan"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cor_tile.func.sdc"]
