@@ -234,7 +234,7 @@ $(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/route.odb
 	$(call run,final,$(PNR) flow/eco_final.tcl)
 else
 $(BUILD)/cts.key: $(BUILD)/place.key $(BLOCK_FAST_LIBS) FORCE
-	$(call key,$< $(BLOCK_FAST_LIBS) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_check.tcl)
+	$(call key,$< $(BLOCK_FAST_LIBS) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/gated_roots.tcl flow/scan_check.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key | $(BUILD)/place.odb
 	$(call run,cts,$(PNR) flow/cts.tcl)
@@ -441,6 +441,7 @@ ci:
 	$(call ci_step,scan_shift_check,$(MAKE) check-scan)
 	$(call ci_step,four_state_reset_check,$(MAKE) check-xprop)
 	$(call ci_step,dropped_count_check,$(MAKE) check-dropped-count)
+	$(call ci_step,clock_gates_check,$(MAKE) check-gates)
 	@passed=$$(grep -c '^PASS' $(CI_LOGS)/summary); failed=$$(grep -c '^FAIL' $(CI_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -565,7 +566,21 @@ check-dropped-count:
 	@python3 scripts/run_check.py dropped_count build/checks/dropped_count.log --timeout 300 -- \
 	    $(SIM_RTL) rtl/cor_pkg.sv $(DROPPED_COUNT_RTL) tests/dropped_count_tb.sv --top dropped_count_tb
 
-.PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count
+# The clock gates of the lags' high sum bits and of an SRAM macro, pulse by
+# pulse against the sums and accesses due, each bench's runs side by side
+check-gates:
+	@status=0; \
+	python3 scripts/run_check.py tile_gates build/checks/gates/tile_gates.log --timeout 300 \
+	    --each TEST=random,random_sparse,correlated,dump_cases,low_sweep,wrap,idle,scan -- \
+	    sh -c '$(SIM_RTL) $(RTL_LIST_cor_tile) tests/models/gate_activity.sv tests/models/ICGx1_ASAP7_75t_R.sv \
+	    tests/tile_gates_tb.sv --top tile_gates_tb +test=$$TEST' || status=1; \
+	python3 scripts/run_check.py sram_gate build/checks/gates/sram_gate.log --timeout 300 \
+	    --each TEST=random,sparse,dense,test_enable -- \
+	    sh -c '$(SIM_RTL) rtl/clock_gate.sv rtl/sram_256x64.sv tb/models/sram_activity.sv tb/models/fakeram_256x64.sv \
+	    tests/models/gate_activity.sv tests/models/ICGx1_ASAP7_75t_R.sv tests/sram_gate_tb.sv --top sram_gate_tb +test=$$TEST' || status=1; \
+	exit $$status
+
+.PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count check-gates
 .PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
 # Sign-off of every level from a clean checkout: the tile, the top and any
@@ -579,7 +594,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop \
-    check-dropped-count check-markers-selftest check-floorplan-selftest check-selftest
+    check-dropped-count check-gates check-markers-selftest check-floorplan-selftest check-selftest
 
 define signoff_step
 	@start=$$(date +%s); \

@@ -232,16 +232,27 @@ set net [trunk_buffer axi_row [site_centre 1 0] $net [site_region 1 0]]
 set axi_strip_net [trunk_buffer axi_strip [site_centre 1 0] $net [site_region 1 0]]
 puts "clock trunk: [llength $trunk_cells] buffers"
 
-# The strip's registers move to the branches. The SRAMs' clock pins are
-# left out of the tree builder's sinks, which would put them on a macro
-# tree of their own, and are hung on the register tree afterwards.
+# The strip's registers move to the branches. Each SRAM's clock gate is
+# left out of the tree builder's sinks, which would put the macro on a
+# tree of its own, and is hung on the register tree afterwards.
+proc drives_sram {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::SRAM_MASTER} {
+            return 1
+        }
+    }
+    return 0
+}
 set sram_clocks {}
 foreach {port_net branch} [list $clock_net $strip_net $axi_net $axi_strip_net] {
     foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
         if {[lsearch -exact $trunk_cells $inst] >= 0} continue
         $iterm disconnect
-        if {[[$inst getMaster] getName] eq $SRAM_MASTER} {
+        if {[drives_sram $inst]} {
             lappend sram_clocks $iterm
         } else {
             $iterm connect $branch
@@ -249,7 +260,7 @@ foreach {port_net branch} [list $clock_net $strip_net $axi_net $axi_strip_net] {
     }
 }
 if {[llength $sram_clocks] != 4} {
-    stop "[llength $sram_clocks] SRAM clock pins on clk, not 4"
+    stop "[llength $sram_clocks] SRAM clock gates on clk, not 4"
 }
 
 # the trunk stays as built; the branches' own nets are left to the tree
@@ -273,14 +284,20 @@ foreach net [list $strip_net $axi_strip_net] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_args
+source flow/gated_roots.tcl
+puts "clock tree: [remove_gated_roots $GATED_NET_MAX_FLOPS] root buffers behind clock gates removed"
 clock_tree_synthesis -clk_nets [list [$strip_net getName] [$axi_strip_net getName]] {*}$cts_args
 
-# SRAMs: each clock pin gets a copy of the nearest leaf buffer of the
-# core_clk tree, placed at the pin and driven from the tree's net that
-# brings its clock closest to SRAM_CLOCK_LEAD before the mean of the
+# SRAMs: each clock gate moves beside its macro's clock pin and is driven
+# from the net up the nearest leaf's path of the core_clk tree that brings
+# the macro's clock closest to SRAM_CLOCK_LEAD before the mean of the
 # strip's registers at the slow corner. The early clock gives the SRAM
 # inputs their 50 ps of hold and the read data, which comes 218 ps after
-# the clock, more time.
+# the clock, more time. The gate's own input is a light load, so it needs
+# no buffer of its own: with one, the gate's delay put the macros' clocks
+# 2 ps before the registers' mean even from the strip's root net. The
+# macro's clock pin takes 25 fF, through which the RTL's ICGx1 took 188 ps,
+# so the gate is sized up to SRAM_CLOCK_GATE.
 source $STAGE_REPORT_TCL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -326,20 +343,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set target [expr {[lindex [register_latency core_clk slow] 1] - $SRAM_CLOCK_LEAD}]
-foreach iterm $sram_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set pin [list [microns $x] [microns $y]]
-    set ranked {}
-    foreach path $leaves {
-        lassign [centre [lindex $path 0]] leaf_x leaf_y
-        lappend ranked [list [expr {abs($leaf_x - [lindex $pin 0]) + abs($leaf_y - [lindex $pin 1])}] $path]
-    }
-    set path [lindex [lsort -real -index 0 $ranked] 0 1]
-    set leaf [lindex $path 0]
-    set delay [expr {[pin_arrival $leaf Y] - [pin_arrival $leaf A]}]
 
-    # the net up the leaf's path whose arrival suits the target best
+# the macro's clock pin behind a gate
+proc sram_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::SRAM_MASTER} {
+            return $iterm
+        }
+    }
+}
+# the net up a leaf's path whose arrival, with the gate's delay, suits the
+# target best
+proc best_net {path delay target} {
     set best {}
     foreach buffer $path {
         set miss [expr {abs([pin_arrival $buffer A] + $delay - $target)}]
@@ -347,20 +362,42 @@ foreach iterm $sram_clocks {
             set best [list $miss [[$buffer findITerm A] getNet]]
         }
     }
+    lindex $best 1
+}
 
-    set sram [[$iterm getInst] getName]
-    set name clock_sram_[regsub -all {[^0-9]} [lindex [split $sram .] 1] {}]
-    set inst [odb::dbInst_create $block [$leaf getMaster] $name]
-    lassign [free_place [$leaf getMaster] $pin] x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [lindex $best 1]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
+set target [expr {[lindex [register_latency core_clk slow] 1] - $SRAM_CLOCK_LEAD}]
+set sram_gates {}
+foreach iterm $sram_clocks {
+    set gate [$iterm getInst]
+    set macro_pin [sram_pin $gate]
+    lassign [$macro_pin getAvgXY] found x y
+    set pin [list [microns $x] [microns $y]]
+    $gate swapMaster [[ord::get_db] findMaster $SRAM_CLOCK_GATE]
+    lassign [free_place [$gate getMaster] $pin] x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+
+    set ranked {}
+    foreach path $leaves {
+        lassign [centre [lindex $path 0]] leaf_x leaf_y
+        lappend ranked [list [expr {abs($leaf_x - [lindex $pin 0]) + abs($leaf_y - [lindex $pin 1])}] $path]
+    }
+    set path [lindex [lsort -real -index 0 $ranked] 0 1]
+    $iterm connect [[[lindex $path 0] findITerm A] getNet]
+    lappend sram_gates [list $iterm $macro_pin $path]
+}
+
+# with the gates' delays known, each gate moves to its best net
+estimate_parasitics -placement
+foreach entry $sram_gates {
+    lassign $entry iterm macro_pin path
+    set gate [$iterm getInst]
+    set macro [[$macro_pin getInst] getName]
+    set delay [expr {[clock_arrival [get_pins [get_full_name [get_cells $macro]]/clk] slow] - [pin_arrival $gate CLK]}]
+    set net [best_net $path $delay $target]
+    $iterm disconnect
     $iterm connect $net
-    puts "SRAM $sram: clock from $name on [[lindex $best 1] getName]"
+    puts [format "SRAM %s: clock gate %s on %s, %.1f ps through the gate" $macro [$gate getName] [$net getName] $delay]
 }
 estimate_parasitics -placement
 

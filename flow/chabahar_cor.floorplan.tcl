@@ -161,6 +161,13 @@ set leg_width [expr {$core_east - $notch_width - $CORE_MARGIN}]
 set strip_rows_needed [expr {$cell_area / $STRIP_UTILIZATION + $sram_blocks - $notch_width * $BAND_HEIGHT}]
 set strip_height [expr {max($strip_rows_needed / $leg_width, $sram_height + 2 * $SRAM_HALO)}]
 set strip_height [snap $strip_height $ROW_HEIGHT ceil]
+if {[info exists STRIP_HEIGHT]} {
+    if {$strip_height > $STRIP_HEIGHT} {
+        puts [format "strip: the cells at %.0f%% would need %.3f um, held at %.3f um" \
+            [expr {100 * $STRIP_UTILIZATION}] $strip_height $STRIP_HEIGHT]
+    }
+    set strip_height $STRIP_HEIGHT
+}
 set strip_top [expr {$CORE_MARGIN + $strip_height}]
 set array_y [snap [expr {$strip_top + $CHANNEL}] $row_step ceil]
 set array_top [expr {$array_y + $array_height}]

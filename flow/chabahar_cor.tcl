@@ -26,12 +26,15 @@ set CORE_MARGIN 1.08
 # it, and the hold buffers of the port paths need room near the pins: at 45%
 # and more the hold repair found the rows there packed and left misses of
 # 50 to 60 ps. The band over the notch keeps the notch at about a seventh of
-# the height. The supply straps keep clear of the notch's edges.
+# the height. The supply straps keep clear of the notch's edges. Release
+# 1.1's strip came out 54 um high, and STRIP_HEIGHT now holds it there, so
+# that later logic changes keep 1.1's outline, notch, pins and bumps.
 switch -- $::env(OUTLINE) {
     1.1 {
         set CHANNEL 6.0
         set CHANNEL_STRAP_PITCH 5.4
         set STRIP_UTILIZATION 0.40
+        set STRIP_HEIGHT 54.0
         set BAND_HEIGHT 16.2
         set NOTCH_SUPPLY_CLEARANCE 1.0
     }
@@ -135,6 +138,11 @@ set HOLD_MARGIN 0
 # of 100 ps from their mean put an SRAM 112 ps before the latest of them,
 # a lead of 75 ps 106 ps.
 set SRAM_CLOCK_LEAD [expr {$::env(OUTLINE) eq "1.0" ? 100 : 50}]
+# the cell of the SRAMs' clock gates, each driving one macro's clock pin
+set SRAM_CLOCK_GATE ICGx5_ASAP7_75t_L
+# gated nets of at most this many flops keep no root buffer: the level
+# counters' segments (7 or 9 flops), not the snapshot banks (56 or 72)
+set GATED_NET_MAX_FLOPS 16
 
 # route
 # Detailed routing starts only from global routes whose worst slacks are

@@ -3,13 +3,15 @@
 set DESIGN_NAME cor_tile
 
 # floorplan
-# The core is sized in the floorplan stage from the netlist's cell area plus
-# the growth of the scan swap, at this utilization, as a near square. Make's
-# OUTLINE picks release 1.1's dense tile or release 1.0's.
+# Release 1.0's core is sized in the floorplan stage from the netlist's cell
+# area plus the growth of the scan swap, at this utilization, as a near
+# square. Release 1.1 sized its core so at 75%, and that core is now fixed
+# in whole sites and rows (CORE_SIZE), so that the tile keeps its outline
+# while the logic inside it changes. Make's OUTLINE picks 1.1's or 1.0's.
 switch -- $::env(OUTLINE) {
     1.1 {
-        set CORE_UTILIZATION 0.75
-        set PLACE_DENSITY 0.85
+        set CORE_SIZE {816 165}
+        set PLACE_DENSITY 0.88
     }
     1.0 {
         set CORE_UTILIZATION 0.60
@@ -45,6 +47,9 @@ set SCAN_SEGMENTS {
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CLOCK_MAX_SKEW 30
+# gated nets of at most this many flops keep no root buffer
+set CLOCK_TREE_TCL flow/cor_tile.clock.tcl
+set GATED_NET_MAX_FLOPS 16
 set HOLD_MARGIN 5
 
 # route

@@ -27,11 +27,16 @@ source flow/scan_swap.tcl
 if {[info exists FLOORPLAN_TCL]} {
     source $FLOORPLAN_TCL
 } else {
-    # near-square core for the utilization, in whole rows and sites
+    # a fixed core, or a near-square core for the utilization, in whole
+    # rows and sites
     set scan_area [cell_area]
-    set core_area [expr {$scan_area / $CORE_UTILIZATION}]
-    set rows [expr {int(ceil(sqrt($core_area * $CORE_ASPECT_RATIO) / $ROW_HEIGHT))}]
-    set sites [expr {int(ceil($core_area / ($rows * $ROW_HEIGHT) / $SITE_WIDTH))}]
+    if {[info exists CORE_SIZE]} {
+        lassign $CORE_SIZE sites rows
+    } else {
+        set core_area [expr {$scan_area / $CORE_UTILIZATION}]
+        set rows [expr {int(ceil(sqrt($core_area * $CORE_ASPECT_RATIO) / $ROW_HEIGHT))}]
+        set sites [expr {int(ceil($core_area / ($rows * $ROW_HEIGHT) / $SITE_WIDTH))}]
+    }
     set core_width [expr {$sites * $SITE_WIDTH}]
     set core_height [expr {$rows * $ROW_HEIGHT}]
     set die_width [expr {$core_width + 2 * $CORE_MARGIN}]

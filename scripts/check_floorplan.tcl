@@ -337,12 +337,21 @@ proc check_scan {synchronizers} {
 proc check_cor_tile {} {
     lassign [box_um [$::block getDieArea]] - - width height
 
-    # utilization at the floorplan, as the flow sizes it, and after placement:
-    # the plan's figures for each outline
-    lassign [dict get {1.1 {0.75 0.80} 1.0 {0.60 0.65}} $::env(OUTLINE)] planned bound
-    if {abs($::CORE_UTILIZATION - $planned) > 0.0005} {
-        miss [format "floorplan utilization is set to %.0f%%, planned %.0f%%" \
-            [expr {100 * $::CORE_UTILIZATION}] [expr {100 * $planned}]]
+    # the core as the flow sizes it (1.1: fixed sites and rows; 1.0: a
+    # utilization) and the utilization after placement: the plan's figures
+    # for each outline
+    lassign [dict get {1.1 {{816 165} 0.85} 1.0 {0.60 0.65}} $::env(OUTLINE)] planned bound
+    if {[llength $planned] == 2} {
+        if {![info exists ::CORE_SIZE] || $::CORE_SIZE ne $planned} {
+            miss "the core is not set to the planned [lindex $planned 0] sites and [lindex $planned 1] rows"
+        }
+        set sized "[lindex $planned 0] sites x [lindex $planned 1] rows"
+    } else {
+        if {abs($::CORE_UTILIZATION - $planned) > 0.0005} {
+            miss [format "floorplan utilization is set to %.0f%%, planned %.0f%%" \
+                [expr {100 * $::CORE_UTILIZATION}] [expr {100 * $planned}]]
+        }
+        set sized [format "%.0f%% set for the floorplan" [expr {100 * $::CORE_UTILIZATION}]]
     }
     set cells 0.0
     foreach inst [$::block getInsts] {
@@ -351,8 +360,8 @@ proc check_cor_tile {} {
     }
     lassign [box_um [$::block getCoreArea]] cx0 cy0 cx1 cy1
     set utilization [expr {$cells / (($cx1 - $cx0) * ($cy1 - $cy0))}]
-    puts [format "utilization %.1f%% after placement (cells %.1f um2), %.0f%% set for the floorplan" \
-        [expr {100 * $utilization}] $cells [expr {100 * $::CORE_UTILIZATION}]]
+    puts [format "utilization %.1f%% after placement (cells %.1f um2), core of %s" \
+        [expr {100 * $utilization}] $cells $sized]
     if {$utilization > $bound} {
         miss [format "utilization after placement is %.1f%%, planned at most %.0f%%" \
             [expr {100 * $utilization}] [expr {100 * $bound}]]

@@ -9,8 +9,10 @@ import sys
 from layout_files import ParseError, read_def, read_lef
 
 SLVT_LIMIT = 0.28
-# the tile's utilization at the floorplan and its bound, by outline
-TILE_UTILIZATION = {"1.1": (0.75, 0.80), "1.0": (0.60, 0.65)}
+# the tile's utilization at the floorplan and its bound, by outline; 1.1's
+# core is fixed in sites and rows, and its bound is the densest tile that
+# routed clean in 1.0's trials
+TILE_UTILIZATION = {"1.1": ("a fixed core", 0.85), "1.0": (0.60, 0.65)}
 
 # Fill, decaps and taps hold no logic, so they are left out of the share. Taps
 # count in the utilization, as in the floorplan check.
@@ -119,8 +121,9 @@ def main():
                if not SPACE.match(master))
     utilization = area / tile_core
     fits = "PASS" if utilization <= tile_limit else "FAIL"
+    start = tile_start if isinstance(tile_start, str) else f"{tile_start:.0%}"
     print(f"{fits} tile utilization: {utilization:.1%} ({area:.1f} of {tile_core:.1f} um2), "
-          f"{tile_start:.0%} at the floorplan, limit {tile_limit:.0%} (outline {args.outline})")
+          f"{start} at the floorplan, limit {tile_limit:.0%} (outline {args.outline})")
     return 0 if verdict == "PASS" and fits == "PASS" else 1
 
 
