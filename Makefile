@@ -566,6 +566,18 @@ check-dropped-count:
 	@python3 scripts/run_check.py dropped_count build/checks/dropped_count.log --timeout 300 -- \
 	    $(SIM_RTL) rtl/cor_pkg.sv $(DROPPED_COUNT_RTL) tests/dropped_count_tb.sv --top dropped_count_tb
 
+# Power of each level's sign-off run by group (clock network, each register,
+# logic, repair and hold buffers, macros) with the gated clocks' duty, or
+# against an earlier run's folder with POWER_AGAINST=FOLDER (holding
+# cor_tile and the top's folder). The SRAMs' share is the specification's.
+POWER_AGAINST ?=
+POWER_TOP ?= chabahar_cor
+
+power-groups:
+	@python3 scripts/power_groups.py build/signoff/cor_tile $(if $(POWER_AGAINST),--against $(POWER_AGAINST)/cor_tile)
+	@python3 scripts/power_groups.py build/signoff/$(POWER_TOP) --macro-mw fakeram_256x64=3.0 \
+	    $(if $(POWER_AGAINST),--against $(firstword $(wildcard $(POWER_AGAINST)/chabahar_cor_eco1 $(POWER_AGAINST)/chabahar_cor)))
+
 # The clock gates of the lags' high sum bits and of an SRAM macro, pulse by
 # pulse against the sums and accesses due, each bench's runs side by side
 check-gates:
@@ -580,7 +592,7 @@ check-gates:
 	    tests/models/gate_activity.sv tests/models/ICGx1_ASAP7_75t_R.sv tests/sram_gate_tb.sv --top sram_gate_tb +test=$$TEST' || status=1; \
 	exit $$status
 
-.PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count check-gates
+.PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count check-gates power-groups
 .PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
 
 # Sign-off of every level from a clean checkout: the tile, the top and any

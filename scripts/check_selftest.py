@@ -383,6 +383,30 @@ def eco_cases():
     ]
 
 
+# power groups: the tile's instance table cut to its first half, whose
+# groups then fall short of the sign-off total
+def power_groups_cases():
+    folder = pathlib.Path("build/signoff/cor_tile")
+    for name in ("report.json", "power/instances.tsv", "activity/activity.tcl"):
+        if not (folder / name).exists():
+            raise SystemExit(f"FAIL selftest: no {folder / name}; make signoff first")
+    cut = WORK / "power_cut"
+    for part in ("power", "activity"):
+        (cut / part).mkdir(parents=True, exist_ok=True)
+    lines = (folder / "power" / "instances.tsv").read_text().splitlines(keepends=True)
+    damage("power_cut/power/instances.tsv", "".join(lines[:len(lines) // 2]))
+    for name in ("report.json", "activity/activity.tcl"):
+        damage(f"power_cut/{name}", (folder / name).read_text())
+
+    def command(level):
+        return ["python3", "scripts/power_groups.py", str(level)]
+
+    yield "power_groups", command(folder), [
+        ("table_cut", command(cut),
+         r"FAIL power-groups: \S+: the groups add up to \d+\.\d+ mW, report\.json has \d+\.\d+ mW"),
+    ]
+
+
 CHECKS = {
     "eco": eco_cases,
     "bump_sources": bump_sources_cases,
@@ -394,6 +418,7 @@ CHECKS = {
     "xprop": xprop_cases,
     "abstract": abstract_cases,
     "handoff": handoff_cases,
+    "power_groups": power_groups_cases,
 }
 
 
