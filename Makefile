@@ -26,6 +26,10 @@
 #   make check-abstract           the hand-off abstracts against their dies' notches
 #   make check-scan               a shift through all eight chains of the netlists
 #   make check-xprop              the RTL top through both resets, in four states
+#   make check-gates              every clock gate pulse of the tile's sums, an SRAM
+#                                 and the level counters, against the pulses due
+#   make check-gates-xprop        the clock gates' enables known after reset
+#   make power-groups             each level's sign-off power by group
 #   make check-selftest           each of these on damaged copies of its inputs
 #   make ci                       every CI step, each PASS or FAIL
 #
@@ -442,6 +446,7 @@ ci:
 	$(call ci_step,four_state_reset_check,$(MAKE) check-xprop)
 	$(call ci_step,dropped_count_check,$(MAKE) check-dropped-count)
 	$(call ci_step,clock_gates_check,$(MAKE) check-gates)
+	$(call ci_step,clock_gates_four_state_check,$(MAKE) check-gates-xprop)
 	@passed=$$(grep -c '^PASS' $(CI_LOGS)/summary); failed=$$(grep -c '^FAIL' $(CI_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -534,6 +539,14 @@ check-xprop:
 	@python3 scripts/run_check.py check-xprop build/checks/xprop.log --timeout 300 -- \
 	    env SIM_RTL="$(SIM_RTL)" python3 scripts/check_xprop.py
 
+# the same run, idle and with samples and an integration: the enables of the
+# clock gates known after reset, the sums' once the first dump reaches them
+check-gates-xprop:
+	@python3 scripts/run_check.py check-gates-xprop build/checks/gates_xprop/gates_xprop.log --timeout 300 \
+	    --each TEST=idle,samples -- \
+	    sh -c 'env SIM_RTL="$(SIM_RTL)" python3 scripts/check_xprop.py --bench tests/gates_xprop_tb.sv --top gates_xprop_tb \
+	    --verdict check-gates-xprop --work build/checks/gates_xprop/$$TEST +test=$$TEST'
+
 check-selftest:
 	env SIM_GATES="$(SIM_GATES)" SIM_RTL="$(SIM_RTL)" python3 scripts/check_selftest.py $(CHECKS)
 
@@ -593,7 +606,7 @@ check-gates:
 	exit $$status
 
 .PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count check-gates power-groups
-.PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-selftest
+.PHONY: bump-sources check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop check-gates-xprop check-selftest
 
 # Sign-off of every level from a clean checkout: the tile, the top and any
 # ECO's top to their GDS and hand-off views, the sign-off command on the
@@ -606,7 +619,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-bump-sources check-pairs check-slvt check-clock check-flat check-handoff check-abstract check-scan check-xprop \
-    check-dropped-count check-gates check-markers-selftest check-floorplan-selftest check-selftest
+    check-dropped-count check-gates check-gates-xprop check-markers-selftest check-floorplan-selftest check-selftest
 
 define signoff_step
 	@start=$$(date +%s); \

@@ -107,9 +107,9 @@ Boundaries are Y sample indices. After a core reset the boundaries are
 1024, 2048, 3072 and so on. A window runs from one boundary up to the
 next, and its sums are the sums of p(n) over its Y indices, kept as 16-bit
 signed values in the tiles. Every boundary dumps every tile, whether an
-integration is running or not, so no tile sum can wrap. The window that
-ends at the first boundary after a reset holds stale sums and is never
-used.
+integration is running or not, so no tile sum can wrap within a window.
+The window that ends at the first boundary after a reset holds stale sums,
+which may have wrapped since the tiles have no reset, and is never used.
 
 Integration
 -----------

@@ -83,9 +83,13 @@ M5 (M5 under 3%), its tightest area was 63% of what detailed routing can
 fill, and its worst setup path was an accumulator's carry chain inside one
 lag, not a wire. So the density was raised until the paths said stop. The
 tile routed clean at 70%, 75%, 80% and 85%, with setup slack at the
-router's final timing of +7.3, +24.9, +11.1 and +6.6 ps at SS. From 80%
-the slack fell below the +9.2 ps that 1.0 signed off with, so 75% is
-kept. Its pins sit near the middle of each edge, each at exactly the same
+router's final timing of +7.3, +24.9, +11.1 and +6.6 ps at SS. The slack
+does not fall steadily with density, and 75% gave the most, so release
+1.1 kept 75%. Release 1.3 keeps 1.1's core of 816 sites by 165 rows
+(``CORE_SIZE``), whatever the cells, so that the outline, pins and the
+top's floorplan stay 1.1's. Its clock gates and split sums take the
+utilization to 78.5% at the floorplan, and the floorplan check allows up
+to 85% after placement, the densest of the trials above. Its pins sit near the middle of each edge, each at exactly the same
 offset as its partner on the opposite edge, so every hop is a straight
 wire across a channel:
 
@@ -429,49 +433,71 @@ against 15 free-running).
 Each SRAM macro's clock passes a gate enabled by the macro's registered
 chip enable, which the macro samples at the same edge. The macro's
 Liberty charges 2.69 pJ for every clock cycle, enabled or not, and the
-chip enables are high in 0.10 to 0.11 of the workload's cycles. The gate
-stands beside the macro's clock pin and takes the place of the buffer
-that hangs the macro on the register tree (see Clocking), so the macro
-keeps its 50 ps lead.
+chip enables are high in 0.10 to 0.11 of the workload's cycles. The path
+is a net of the register tree, the gate (an ICGx5, beside the macro's
+clock pin, since the pin takes 25 fF) and the pin. The clock tree step
+measures the gate's delay (about 55 ps at SS) and picks the tree net that
+brings the pin closest to SRAM_CLOCK_LEAD (50 ps) before the mean of the
+strip's registers. The nets are a buffer's delay apart, so the lead comes
+out between about 25 and 50 ps (see Clocking).
 
-Each segment of each level counter is clocked only in a cycle in which
-it is reset, restarts or counts: its next state is its count plus one
-unless it restarts or resets. In the workload a counter's first segment
-counts in a quarter of the cycles and the upper two segments almost
-never.
+Each segment of each level counter (9, 9 and 7 bits, with registered
+carries between them) is clocked only in a cycle in which it is reset,
+restarts or counts: its next state is its count plus one unless it
+restarts or resets. In the workload a counter's first segment counts in a
+quarter of the cycles and the upper two segments almost never.
 
 Power recovery in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 drew 119.74 mW on the workload at TT, with the SRAMs' figures
 estimates (runs record "Release 1.3: power recovery"). The tiles were
-88.19 mW of it (16 x 5.512), the SRAMs 23.99 mW (the specification's
-3 mW each plus 3.0 mW of Liberty clock-pin energy each), and the top's
-own logic 7.56 mW. Release 1.3 aims at 101.8 mW or less at the same clock.
-Each change below comes from that measurement, with the saving it
-predicts and its costs.
+88.19 mW of it (16 x 5.512), the SRAMs 23.99 mW and the top's own logic
+7.56 mW. Each SRAM counts with the 3 mW that the specification adds for
+it and with its Liberty figure, 3.0 mW, nearly all of which is the
+clock pin's 2.69 pJ a cycle. Release 1.3 aims at 101.8 mW or less at the
+same clock. Each change below comes from that measurement. The
+predictions were made from it before the change, and the first try's
+measured savings stand beside them.
 
-========================  ==========================  ============  ==========================================
-change                    measured in 1.2             predicted     costs
-========================  ==========================  ============  ==========================================
-SRAM clock gates          11.44 mW of clock-pin       10.2 mW       four ICGx5 cells, one beside each macro's
-                          energy, chip enables high                 clock pin; the chip enable register now
-                          in 0.10 to 0.11 of cycles                 also feeds the gate, whose clock leads the
-                                                                    registers'; the gate is open in scan shift
-lag sum high-bit gates    the sums' 960 flops draw    0.6 mW a      64 ICGs and 70 um2 (5%) more cells a
-                          1.45 mW a tile, and bit 4   tile, 9.6 mW  tile, so 1.1's fixed core goes from 75%
-                          toggles in 0.27 of cycles   at the top    to 78.5% at the floorplan; the gate enable
-                                                                    passes the low bits' adder; the gates are
-                                                                    open in scan shift
-no root buffer behind     64 BUFx12f at 2.3 uW each   0.15 mW a     the gate's own cell drives its 11 flops
-the sum gates             behind the sum gates        tile, 2.4 mW
-level counter gates       1,600 flops draw 2.07 mW,   1.7 mW        192 ICGs in the strip, reset joins each
-                          the first segments toggle                 gate's enable
+========================  ==========================  ============  ============  ==========================================
+change                    measured in 1.2             predicted     first try     costs
+========================  ==========================  ============  ============  ==========================================
+SRAM clock gates          11.44 mW of clock-pin       10.2 mW       10.2 mW       four ICGx5 cells, one beside each macro's
+                          energy, chip enables high                               clock pin; the chip enable register also
+                          in 0.10 to 0.11 of cycles                               feeds the gate; the gate is open in scan
+                                                                                  shift
+lag sum high-bit gates    the sums' 960 flops draw    0.6 mW a      0.5 mW a      64 ICGs and 70 um2 (5%) more cells a
+                          1.45 mW a tile, and bit 4   tile, 9.6 mW  tile          tile, so 1.1's fixed core goes from 75%
+                          toggles in 0.27 of cycles   at the top                  to 78.5% at the floorplan; the gate enable
+                                                                                  passes the low bits' adder; the gates are
+                                                                                  open in scan shift
+level counter gates       1,600 flops draw 2.07 mW,   1.7 mW        1.8 mW        192 ICGs in the strip; reset joins each
+                          the first segments toggle                               gate's enable
                           in 0.25 of cycles, the
                           others almost never
-========================  ==========================  ============  ==========================================
+========================  ==========================  ============  ============  ==========================================
 
-Together they predict about 96 mW. We leave alone:
+The first try of the gated tile showed a root buffer (BUFx12f) behind each
+of the 64 sum gates, drawing 2.3 uW each, more than the eleven rarely
+clocked flops behind it. The tile's clock tree step therefore removes the
+root buffers behind gates of 16 flops or fewer, and each sum gate drives
+its flops itself (0.15 mW a tile, 2.4 mW at the top). At the top the same
+removal behind the counter gates put the strip's register arrivals 70 ps
+later and left 194 ps of hold misses after the tree, so the top keeps
+them.
+
+The workload's integrations are short, so its SRAM duty is low. An
+integration of nine or more windows keeps the active buffer's two macros
+busy for half of each readout, a mean duty of about 0.26, at which the
+SRAM gates save about 8.4 mW instead of 10.2.
+
+Counting only flop clocks, five low bits would be cheaper than four
+(6.4 against 7.0 clocks a cycle for each sum). A low flop also switches
+its data in nearly every cycle, so the measured difference is smaller:
+see the runs record for the tile with five low bits.
+
+We leave alone:
 
 * the shadow registers. The tile's figure comes from row 0's tile, which
   shifts every byte of its column for the whole window, so gating the
@@ -481,6 +507,9 @@ Together they predict about 96 mW. We leave alone:
 * the top's 5,367 hold buffers on the sample-port paths (0.45 mW). These
   come from the ports' 0 ps minimum input delay, which the specification
   sets.
+
+The strip holds 2,458 um2 of cells in 1.1 and about 2,520 um2 with the
+196 new gates, 41% of its rows at the fixed strip height of 54 um.
 
 A discarded window costs no SRAM access. The accumulator writes only for
 a window that starts an integration or is added to one, and then writes

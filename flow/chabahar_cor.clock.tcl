@@ -284,8 +284,6 @@ foreach net [list $strip_net $axi_strip_net] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_args
-source flow/gated_roots.tcl
-puts "clock tree: [remove_gated_roots $GATED_NET_MAX_FLOPS] root buffers behind clock gates removed"
 clock_tree_synthesis -clk_nets [list [$strip_net getName] [$axi_strip_net getName]] {*}$cts_args
 
 # SRAMs: each clock gate moves beside its macro's clock pin and is driven

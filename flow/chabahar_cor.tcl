@@ -140,9 +140,6 @@ set HOLD_MARGIN 0
 set SRAM_CLOCK_LEAD [expr {$::env(OUTLINE) eq "1.0" ? 100 : 50}]
 # the cell of the SRAMs' clock gates, each driving one macro's clock pin
 set SRAM_CLOCK_GATE ICGx5_ASAP7_75t_L
-# gated nets of at most this many flops keep no root buffer: the level
-# counters' segments (7 or 9 flops), not the snapshot banks (56 or 72)
-set GATED_NET_MAX_FLOPS 16
 
 # route
 # Detailed routing starts only from global routes whose worst slacks are

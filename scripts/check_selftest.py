@@ -233,6 +233,25 @@ def xprop_cases():
     ]
 
 
+# gates_xprop: the sum gates' enable without its valid pair, which leaves
+# every lag's gate unknown from reset to the first dump with no samples
+def gates_xprop_cases():
+    lag = pathlib.Path("rtl/cor_lag.sv").read_text()
+    unqualified = damage("cor_lag.sum_gate_unqualified.sv",
+                         substitute(lag, r"\(dump \| \(both_valid & \((carry_\w+) != 2'sd0\)\)\)",
+                                    r"(dump | (\1 != 2'sd0))", count=2))
+
+    def command(case, *replace):
+        return ["python3", "scripts/check_xprop.py", "--bench", "tests/gates_xprop_tb.sv", "--top", "gates_xprop_tb",
+                "--verdict", "check-gates-xprop", "--work", str(WORK / f"gates_xprop_{case}")] + \
+            [word for pair in replace for word in ("--replace", pair)] + ["+test=idle"]
+
+    yield "gates_xprop", command("clean"), [
+        ("sum_gate_unqualified", command("sum_gate_unqualified", f"rtl/cor_lag.sv={unqualified}"),
+         r"MISS: dut\.u_tile_\d_\d\.g_lag\[\d+\]\.u_lag\.u_high_(re|im)_gate\.enable unknown in \d+ core cycles of \d+ after reset"),
+    ]
+
+
 # abstract: the final stage's abstract, which blocks the top's whole box; a
 # pin stretched into the notch; a DEF that is not there
 def abstract_cases():
@@ -416,6 +435,7 @@ CHECKS = {
     "flat": flat_cases,
     "scan": scan_cases,
     "xprop": xprop_cases,
+    "gates_xprop": gates_xprop_cases,
     "abstract": abstract_cases,
     "handoff": handoff_cases,
     "power_groups": power_groups_cases,

@@ -27,6 +27,22 @@ lef = "build/cor_tile/cor_tile.lef"
 gds = "build/cor_tile/final.gds"
 lib = { slow = "build/cor_tile/cor_tile_slow.lib", typical = "build/cor_tile/cor_tile_typical.lib", fast = "build/cor_tile/cor_tile_fast.lib" }
 
+# An SRAM macro behind its clock gate, alone: read data against a reference
+# memory, and every pulse of the macro's clock against the cycles with its
+# chip enable, which no result of the main bench shows.
+[[extra_bench]]
+top = "sram_gate_tb"
+files = [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "tb/models/sram_activity.sv",
+    "tb/models/fakeram_256x64.sv",
+    "tests/models/gate_activity.sv",
+    "tests/models/ICGx1_ASAP7_75t_R.sv",
+    "tests/sram_gate_tb.sv",
+]
+plusargs = ["+test=random", "+test=sparse", "+test=dense", "+test=test_enable"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chabahar_cor.func.sdc"]
