@@ -584,4 +584,116 @@ the clocks; scan capture is unchanged; the plan's arithmetic (163 + 17,
 2 x 180) holds; software at the full read rate still keeps every
 integration of N >= 9 dumps. The count's hold at 0xFFFF needs 65,535
 drops, too many for the top's bench, and is covered by ``make
-check-eco-count``, a bench of the patched integration control alone.
+check-eco-count``, a bench of the patched integration control alone (``make
+check-dropped-count`` on the RTL since release 1.3).
+
+Review of the power plan (release 1.3)
+--------------------------------------
+
+The power plan (the plan's "Clock gates" and "Power recovery in release
+1.3") was given with the requirements and the specification alone to a
+reviewer who had not seen the RTL, the benches or the layout. The
+reviewer worked the cases below through them and recomputed the plan's
+figures, and found none of high severity. No finding changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - case
+     - outcome
+     - resolution
+     - covered by
+   * - R5-1
+     - The plan said the SRAM gate takes the place of a buffer and keeps
+       a 50 ps lead, while the clocking section had the macro on a tree
+       net up to a buffer's delay off its target (25 ps in 1.1). A gate
+       in series moves the macro's edge later by its delay, which eats
+       the lead that gives the SRAM inputs their hold.
+     - medium; flow and text fixed
+     - The gate (sized to ICGx5, since the pin takes 25 fF) stands beside
+       the pin, and the tree step measures its delay (about 55 ps at SS)
+       and picks the net one gate delay earlier. The routed lead is
+       reported in the runs record.
+     - the clock tree step's report (lead at SS and FF); sign-off
+       ``slack``, ``clocks``; ``make check-clock``
+   * - R5-2
+     - A stray SRAM clock pulse changes no result, since the macro's
+       chip enable gates it inside, so a gate stuck open would survive
+       the main bench. Likewise a counter gate without its reset term
+       changes nothing seen at the ports, since every integration
+       restarts the counters.
+     - medium; tests added
+     - An SRAM gate bench counts every macro clock pulse against the
+       chip enable and is an extra bench of the top's sign-off, so its
+       mutants meet it. A level counter bench counts every segment's
+       pulses and resets the counters in mid-count, then snapshots them.
+     - ``make check-gates``; the top's extra bench ``sram_gate_tb``
+   * - R5-3
+     - The strip takes 196 new gates in a fixed outline whose denser
+       trials in 1.1 left hold misses.
+     - low; text fixed
+     - The plan gives the strip's cells (about 2,520 um2, 41% of its
+       rows). Hold repair closes on the routed top (runs record).
+     - sign-off ``slack`` at FF; ``make check-flat``
+   * - R5-4
+     - By the plan's own clock counts five low bits (6.4 clocks a cycle)
+       beat four (7.0), twelve times the margin claimed.
+     - low; tried
+     - The claim is withdrawn. A low flop also switches its data in
+       nearly every cycle; the tile with five low bits was built and
+       measured (runs record), and four are kept.
+     - the runs record's try with five low bits
+   * - R5-5
+     - The SRAM saving holds only for the workload's short integrations:
+       at nine or more windows the duty is about 0.26 and the saving
+       about 8.4 mW.
+     - low; text fixed
+     - The plan gives the saving at long integrations too.
+     - recomputed by the reviewer
+   * - R5-6
+     - The SRAM figures disagreed: 3 mW each is the specification's
+       addition, and Liberty adds 3.0 mW of its own.
+     - low; text fixed
+     - The plan names both parts.
+     - sign-off ``power`` (instances.tsv), ``make power-groups``
+   * - R5-7
+     - The root buffers behind the sum gates were given as measured in
+       1.2, which had no sum gates.
+     - low; text fixed
+     - They are the first 1.3 try's finding, and the plan says so.
+     - runs record
+   * - R5-8
+     - The counter saving could not be recomputed without the segments'
+       widths and the gates' own power.
+     - low; text fixed
+     - The plan gives the widths (9, 9, 7) and the measured saving.
+     - ``make power-groups``
+   * - R5-9
+     - Tile sums can wrap across a core reset (the tiles have no reset),
+       though the specification said no tile sum can wrap.
+     - low; text fixed
+     - The specification limits the statement to a window, and says the
+       window after a reset may hold wrapped, stale sums.
+     - the tile gates bench's wrap run
+   * - R5-10
+     - The plan read the tile's density trials as falling from 80%,
+       though 80% gave more slack (+11.1 ps) than 70%.
+     - low; text fixed
+     - The plan says the slack does not fall steadily and gives 1.3's
+       fixed core and its bound.
+     - ``make check-floorplan``, ``make check-slvt``
+
+Found sound by the same review: a dump with a carry, with a borrow and
+with neither leaves the high bits right, and +9 at low bits 15 and -9 at
+low bits 0 carry and borrow by one; the split wraps at the 15-bit limits
+exactly as the whole adder did; a dump inside a readout restarts the sums
+and leaves the shadow gates open to the window's end; every row shifts
+the whole window, which costs only power; each reset alone leaves every
+new enable known, the tiles' sum enables from their first dump; in scan
+shift every gate is open and the chain lengths are unchanged, and in
+capture every enable comes from scan flops; an SRAM read, write and
+back-to-back access see exactly the enable the macro samples; no enable
+path can be shown to fail at 941 ps; the drop can only fall. Its total,
+about 96 mW against the 101.8 mW goal, leaves room for its low findings.
