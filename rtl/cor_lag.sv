@@ -63,7 +63,7 @@ module cor_lag (
   // otherwise, so a pulse without cause shows as a wrong sum. Without a
   // valid pair the step is 0 and nothing carries; the enable says so
   // outright, so that it is known from reset while the low bits are not.
-  localparam int LOW = 4;
+  localparam int LOW = 5;
 
   logic [LOW-1:0]        low_re;
   logic [LOW-1:0]        low_im;

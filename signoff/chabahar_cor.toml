@@ -126,3 +126,13 @@ reason = "the slave answers OKAY or SLVERR only, so these response bits are alwa
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "bits [1:0] of an address are ignored, no register holds write data above bit 13, and wstrb is ignored as the specification states"
+
+# Release 1.3: power on the workload 15% below release 1.2's 119.74 mW
+[[goal]]
+figure = "power_mw"
+max = 101.8
+
+# 1.0's hold margin at FF
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0075

@@ -89,3 +89,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# 1.0's hold margin at FF
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0075

@@ -121,11 +121,15 @@ module tile_gates_tb;
     return low >= 'h4000 ? low - 'h8000 : low;
   endfunction
 
-  // carry or borrow out of bits [4:1] of the 16-bit sum
+  // Carry or borrow out of bits [5:1] of the 16-bit sum, the low bits that
+  // the plan's power section clocks every cycle.
+  localparam int LOW_BITS = 5;
+  localparam int LOW_TOP = (1 << LOW_BITS) - 1;
+
   function automatic bit carries(int sum, int product_part);
-    int low = (sum >>> 1) & 15;
+    int low = (sum >>> 1) & LOW_TOP;
     int next = low + product_part / 2;
-    return next > 15 || next < 0;
+    return next > LOW_TOP || next < 0;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -278,10 +282,10 @@ module tile_gates_tb;
   int dumps_over_borrow = 0;
   int dumps_plain = 0;
   int dumps_in_readout = 0;
-  int plus_at_15 = 0;
+  int plus_at_top = 0;
   int minus_at_0 = 0;
   int plus_at_0 = 0;
-  int minus_at_15 = 0;
+  int minus_at_top = 0;
   int wraps = 0;
   int scan_edges = 0;
   int quiet_edges = 0;
@@ -367,19 +371,19 @@ module tile_gates_tb;
         cause[k][part] = dump || carry;
         due[k][part] = scan || cause[k][part];
         if (known[k] && !dump) begin
-          int low = (base[k][part] >>> 1) & 15;
+          int low = (base[k][part] >>> 1) & LOW_TOP;
           if (carry && step[k][part] > 0) carry_steps++;
           if (carry && step[k][part] < 0) borrow_steps++;
-          if (step[k][part] == 18 && low == 15) plus_at_15++;
+          if (step[k][part] == 18 && low == LOW_TOP) plus_at_top++;
           if (step[k][part] == -18 && low == 0) minus_at_0++;
           if (step[k][part] == 18 && low == 0) plus_at_0++;
-          if (step[k][part] == -18 && low == 15) minus_at_15++;
+          if (step[k][part] == -18 && low == LOW_TOP) minus_at_top++;
           if (base[k][part] + step[k][part] != wrap16(base[k][part] + step[k][part])) wraps++;
         end
         if (dump && known[k] && sum_known[k]) begin
-          int low = (sum_re[k] >>> 1) & 15;
-          if (part == 1) low = (sum_im[k] >>> 1) & 15;
-          if (low + step[k][part] / 2 > 15) dumps_over_carry++;
+          int low = (sum_re[k] >>> 1) & LOW_TOP;
+          if (part == 1) low = (sum_im[k] >>> 1) & LOW_TOP;
+          if (low + step[k][part] / 2 > LOW_TOP) dumps_over_carry++;
           else if (low + step[k][part] / 2 < 0) dumps_over_borrow++;
           else dumps_plain++;
         end
@@ -565,11 +569,11 @@ module tile_gates_tb;
     finish_readout();
 
     // the step would carry out of the old low bits, would borrow, neither
-    dump_after(15, 0, 9, 0);
-    dump_after(48, 0, -9, 0);
+    dump_after(30, 0, 9, 0);
+    dump_after(96, 0, -9, 0);
     dump_after(21, 0, 3, 0);
-    dump_after(0, 15, 0, 9);
-    dump_after(0, 48, 0, -9);
+    dump_after(0, 30, 0, 9);
+    dump_after(0, 96, 0, -9);
     dump_after(0, 21, 0, 3);
 
     // the restarted sum below zero, and the old sums below zero
@@ -605,9 +609,9 @@ module tile_gates_tb;
     finish_readout();
     for (int part = 0; part < 2; part++) begin
       for (int sign = 1; sign >= -1; sign -= 2) begin
-        for (int low = 0; low < 16; low++) begin
+        for (int low = 0; low <= LOW_TOP; low++) begin
           for (int below = 0; below < 2; below++) begin
-            int target = low + 16 * ((3 - low % 3) % 3) - 48 * below;
+            int target = low + (LOW_TOP + 1) * (low % 3) - 3 * (LOW_TOP + 1) * below;
             if (part == 0) steer(target, plan_im);
             else steer(plan_re, target);
             put(STEADY_X, y_for(STEADY_X, part == 0 ? 9 * sign : 0, part == 1 ? 9 * sign : 0));
@@ -617,8 +621,8 @@ module tile_gates_tb;
         finish_readout();
       end
     end
-    if (plus_at_15 == 0 || minus_at_0 == 0 || plus_at_0 == 0 || minus_at_15 == 0)
-      fail("bench: a step of 9 at a low value of 0 or 15 was never reached");
+    if (plus_at_top == 0 || minus_at_0 == 0 || plus_at_0 == 0 || minus_at_top == 0)
+      fail("bench: a step of 9 at a low value of 0 or all ones was never reached");
   endtask
 
   // The sums across the limits of 15 bits both ways: all lags to +16383
@@ -711,8 +715,8 @@ module tile_gates_tb;
     if (whole != known) fail($sformatf("%0d of %0d dumps of known sums read out whole", whole, known));
     if (pulses_counted != pulses_due)
       fail($sformatf("%0d high clock pulses counted, %0d due", pulses_counted, pulses_due));
-    $display("tile_gates %s: %0d carries and %0d borrows out of the low bits, %0d wraps; +9 at low 15 %0d, -9 at low 0 %0d, +9 at low 0 %0d, -9 at low 15 %0d",
-             test_name, carry_steps, borrow_steps, wraps, plus_at_15, minus_at_0, plus_at_0, minus_at_15);
+    $display("tile_gates %s: %0d carries and %0d borrows out of the low bits, %0d wraps; +9 at low %0d %0d, -9 at low 0 %0d, +9 at low 0 %0d, -9 at low %0d %0d",
+             test_name, carry_steps, borrow_steps, wraps, LOW_TOP, plus_at_top, minus_at_0, plus_at_0, LOW_TOP, minus_at_top);
     $display("tile_gates %s: %0d dump cycles (%0d inside a readout), old low bits and step carrying %0d, borrowing %0d, neither %0d; %0d cycles with scan_en high; %0d cycles without a valid pair, %0d pulses",
              test_name, dump_edges, dumps_in_readout, dumps_over_carry, dumps_over_borrow, dumps_plain, scan_edges,
              quiet_edges, quiet_pulses);
