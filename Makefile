@@ -548,7 +548,7 @@ check-gates-xprop:
 	    --verdict check-gates-xprop --work build/checks/gates_xprop/$$TEST +test=$$TEST'
 
 check-selftest:
-	env SIM_GATES="$(SIM_GATES)" SIM_RTL="$(SIM_RTL)" python3 scripts/check_selftest.py $(CHECKS)
+	env SIM_GATES="$(SIM_GATES)" SIM_RTL="$(SIM_RTL)" TILE_RTL="$(RTL_LIST_cor_tile)" python3 scripts/check_selftest.py $(CHECKS)
 
 # The ECO's [frozen] exceptions, written from the start's and the final
 # DEF into its sign-off configuration, and checked against them
@@ -591,8 +591,9 @@ power-groups:
 	@python3 scripts/power_groups.py build/signoff/$(POWER_TOP) --macro-mw fakeram_256x64=3.0 \
 	    $(if $(POWER_AGAINST),--against $(firstword $(wildcard $(POWER_AGAINST)/chabahar_cor_eco1 $(POWER_AGAINST)/chabahar_cor)))
 
-# The clock gates of the lags' high sum bits and of an SRAM macro, pulse by
-# pulse against the sums and accesses due, each bench's runs side by side
+# The clock gates of the lags' high sum bits, of an SRAM macro and of the
+# level counters' segments and snapshot, pulse by pulse against the sums,
+# accesses and counts due, each bench's runs side by side
 check-gates:
 	@status=0; \
 	python3 scripts/run_check.py tile_gates build/checks/gates/tile_gates.log --timeout 300 \
@@ -603,6 +604,10 @@ check-gates:
 	    --each TEST=random,sparse,dense,test_enable -- \
 	    sh -c '$(SIM_RTL) rtl/clock_gate.sv rtl/sram_256x64.sv tb/models/sram_activity.sv tb/models/fakeram_256x64.sv \
 	    tests/models/gate_activity.sv tests/models/ICGx1_ASAP7_75t_R.sv tests/sram_gate_tb.sv --top sram_gate_tb +test=$$TEST' || status=1; \
+	python3 scripts/run_check.py level_counters build/checks/gates/level_counters.log --timeout 300 \
+	    --each TEST=random,sparse,lag,carry_9_bits,carry_18_bits,reset,scan -- \
+	    sh -c '$(SIM_RTL) rtl/clock_gate.sv rtl/level_counters.sv tests/models/gate_activity.sv tests/models/ICGx1_ASAP7_75t_R.sv \
+	    tests/level_counters_tb.sv --top level_counters_tb +test=$$TEST' || status=1; \
 	exit $$status
 
 .PHONY: eco-frozen check-eco-frozen check-eco-start check-dropped-count check-gates power-groups

@@ -628,8 +628,13 @@ figures, and found none of high severity. No finding changed the RTL.
      - An SRAM gate bench counts every macro clock pulse against the
        chip enable and is an extra bench of the top's sign-off, so its
        mutants meet it. A level counter bench counts every segment's
-       pulses and resets the counters in mid-count, then snapshots them.
-     - ``make check-gates``; the top's extra bench ``sram_gate_tb``
+       and every snapshot gate's pulses and resets the counters in
+       mid-count, then snapshots them; it is an extra bench of the top's
+       sign-off too. ``make check-selftest`` runs both benches on copies
+       with an SRAM gate held open, a segment gate without its reset term
+       and a snapshot gate opened on a restart, and sees each fail.
+     - ``make check-gates``; the top's extra benches ``sram_gate_tb``
+       and ``level_counters_tb``; ``make check-selftest``
    * - R5-3
      - The strip takes 196 new gates in a fixed outline whose denser
        trials in 1.1 left hold misses.
@@ -640,10 +645,11 @@ figures, and found none of high severity. No finding changed the RTL.
    * - R5-4
      - By the plan's own clock counts five low bits (6.4 clocks a cycle)
        beat four (7.0), twelve times the margin claimed.
-     - low; tried
+     - low; fixed
      - The claim is withdrawn. A low flop also switches its data in
-       nearly every cycle; the tile with five low bits was built and
-       measured (runs record), and four are kept.
+       nearly every cycle, so the tile with five low bits was built and
+       measured: 4.555 mW against 4.680 with four (runs record), and
+       five are kept. The sum gate bench runs with five.
      - the runs record's try with five low bits
    * - R5-5
      - The SRAM saving holds only for the workload's short integrations:

@@ -418,17 +418,18 @@ row r one cycle after row r - 1) and in no other cycle. The X taps and
 the Y registers run free.
 
 Each of a lag's two 15-bit sums (bits [15:1] of the sum) is split into
-its low four bits, clocked every cycle, and its high eleven bits. A step
+its low five bits, clocked every cycle, and its high ten bits. A step
 adds -9 to +9, so the carry out of the low bits is -1, 0 or +1, and the
 high bits change only on a carry or a borrow, or on a dump, when the sum
 restarts from the step and the high bits take the step's carry. Their
 gate opens in exactly those cycles. Their next state is the high bits
 plus one unless the carry is a borrow (minus one) or the cycle dumps, so
-a pulse without a carry adds one. The workload's sums toggle bit 4 in
-0.27 of the cycles, which is the high gates' duty. Four low bits is the
-cheapest split for that workload within a twentieth of a flop per sum
-(4 + 11 x 0.27 = 7.0 flop clocks a cycle, five bits 6.4, six 6.6, all
-against 15 free-running).
+a pulse without a carry adds one. The workload's sums toggle bit 5 in
+0.136 of the cycles, which is the high gates' duty. By flop clocks alone
+five low bits is the cheapest split for that workload (5 + 10 x 0.136 =
+6.4 flop clocks a cycle, four bits 7.0, six 6.6, all against 15
+free-running); the tile was built and measured with four and with five
+(see Power recovery in release 1.3).
 
 Each SRAM macro's clock passes a gate enabled by the macro's registered
 chip enable, which the macro samples at the same edge. The macro's
@@ -468,8 +469,8 @@ SRAM clock gates          11.44 mW of clock-pin       10.2 mW       10.2 mW     
                           in 0.10 to 0.11 of cycles                               feeds the gate; the gate is open in scan
                                                                                   shift
 lag sum high-bit gates    the sums' 960 flops draw    0.6 mW a      0.5 mW a      64 ICGs and 70 um2 (5%) more cells a
-                          1.45 mW a tile, and bit 4   tile, 9.6 mW  tile          tile, so 1.1's fixed core goes from 75%
-                          toggles in 0.27 of cycles   at the top                  to 78.5% at the floorplan; the gate enable
+                          1.45 mW a tile, and bit 4   tile, 9.6 mW  tile (four    tile, so 1.1's fixed core goes from 75%
+                          toggles in 0.27 of cycles   at the top    low bits)     to 78.5% at the floorplan; the gate enable
                                                                                   passes the low bits' adder; the gates are
                                                                                   open in scan shift
 level counter gates       1,600 flops draw 2.07 mW,   1.7 mW        1.8 mW        192 ICGs in the strip; reset joins each
@@ -479,7 +480,7 @@ level counter gates       1,600 flops draw 2.07 mW,   1.7 mW        1.8 mW      
 ========================  ==========================  ============  ============  ==========================================
 
 The first try of the gated tile showed a root buffer (BUFx12f) behind each
-of the 64 sum gates, drawing 2.3 uW each, more than the eleven rarely
+of the 64 sum gates, drawing 2.3 uW each, more than the eleven (now ten) rarely
 clocked flops behind it. The tile's clock tree step therefore removes the
 root buffers behind gates of 16 flops or fewer, and each sum gate drives
 its flops itself (0.15 mW a tile, 2.4 mW at the top). At the top the same
@@ -492,10 +493,13 @@ integration of nine or more windows keeps the active buffer's two macros
 busy for half of each readout, a mean duty of about 0.26, at which the
 SRAM gates save about 8.4 mW instead of 10.2.
 
-Counting only flop clocks, five low bits would be cheaper than four
-(6.4 against 7.0 clocks a cycle for each sum). A low flop also switches
-its data in nearly every cycle, so the measured difference is smaller:
-see the runs record for the tile with five low bits.
+The first try split the sums at four low bits. Counting only flop
+clocks, five would be cheaper (6.4 against 7.0 clocks a cycle for each
+sum), while a low flop also switches its data in nearly every cycle, so
+the saving had to be measured. The routed tile with five low bits drew
+4.555 mW against 4.680 with four (sign-off power, workload, TT; runs
+record "Release 1.3: power recovery"), with setup and hold at least as
+good, so five are kept.
 
 We leave alone:
 

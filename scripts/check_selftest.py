@@ -426,6 +426,57 @@ def power_groups_cases():
     ]
 
 
+# gates: a clock gate that opens in every cycle (a lag's high sum bits, an
+# SRAM's clock), a level counter segment's gate without its reset term, and
+# a snapshot gate opened on a restart too; each bench counts the pulses due
+def gates_cases():
+    simulator = os.environ.get("SIM_RTL", "").split()
+    if not simulator:
+        raise SystemExit("FAIL selftest: SIM_RTL is not set; run it through make check-selftest")
+    lag = pathlib.Path("rtl/cor_lag.sv").read_text()
+    sram = pathlib.Path("rtl/sram_256x64.sv").read_text()
+    counters = pathlib.Path("rtl/level_counters.sv").read_text()
+    lag_open = damage("cor_lag.high_gate_open.sv",
+                      substitute(lag, r"\.enable      \(dump \| \(both_valid & \(carry_re != 2'sd0\)\)\),",
+                                 ".enable      (1'b1),"))
+    sram_open = damage("sram_256x64.gate_open.sv",
+                       substitute(sram, r"(\.enable\s*\()[^)]*(\),)", r"\g<1>1'b1\2"))
+    no_reset = damage("level_counters.no_reset_term.sv",
+                      substitute(counters, r"\.enable      \(!rst_n \| clear_stage\[j\] \| carry_in\[i\]\),",
+                                 ".enable      (clear_stage[j] | carry_in[i]),"))
+    snap_restart = damage("level_counters.snap_on_restart.sv",
+                          substitute(counters, r"\.enable      \(snap_stage\[j\]\),",
+                                     ".enable      (snap_stage[j] | count_clear),"))
+    models = ["tests/models/gate_activity.sv", "tests/models/ICGx1_ASAP7_75t_R.sv"]
+    tile_rtl = os.environ.get("TILE_RTL", "").split()
+    if not tile_rtl:
+        raise SystemExit("FAIL selftest: TILE_RTL is not set; run it through make check-selftest")
+
+    def bench(files, top, test):
+        return simulator + files + models + [f"tests/{top}.sv", "--top", top, f"+test={test}"]
+
+    def tile(lag_file="rtl/cor_lag.sv"):
+        return bench([lag_file if name == "rtl/cor_lag.sv" else name for name in tile_rtl], "tile_gates_tb", "random")
+
+    def sram_bench(sram_file="rtl/sram_256x64.sv"):
+        return bench(["rtl/clock_gate.sv", sram_file, "tb/models/sram_activity.sv", "tb/models/fakeram_256x64.sv"],
+                     "sram_gate_tb", "random")
+
+    def counter_bench(counter_file="rtl/level_counters.sv"):
+        return bench(["rtl/clock_gate.sv", counter_file], "level_counters_tb", "reset")
+
+    yield "gates tile", tile(), [
+        ("high_gate_open", tile(str(lag_open)), r"re high clock pulsed with no cause"),
+    ]
+    yield "gates sram", sram_bench(), [
+        ("sram_gate_open", sram_bench(str(sram_open)), r"macro clock pulsed with ce 0, test_enable 0"),
+    ]
+    yield "gates level_counters", counter_bench(), [
+        ("no_reset_term", counter_bench(str(no_reset)), r"segment 0 clock did not pulse, sample -1 \(reset\)"),
+        ("snap_on_restart", counter_bench(str(snap_restart)), r"snapshot clock pulsed with no cause"),
+    ]
+
+
 CHECKS = {
     "eco": eco_cases,
     "bump_sources": bump_sources_cases,
@@ -436,6 +487,7 @@ CHECKS = {
     "scan": scan_cases,
     "xprop": xprop_cases,
     "gates_xprop": gates_xprop_cases,
+    "gates": gates_cases,
     "abstract": abstract_cases,
     "handoff": handoff_cases,
     "power_groups": power_groups_cases,

@@ -43,6 +43,21 @@ files = [
 ]
 plusargs = ["+test=random", "+test=sparse", "+test=dense", "+test=test_enable"]
 
+# The level counters: every pulse of each segment's clock gate against the
+# samples, restarts and resets due, and of each snapshot gate against the
+# kept ends; counts compared every cycle, a reset in mid-count and scan_en
+# bursts included
+[[extra_bench]]
+top = "level_counters_tb"
+files = [
+    "rtl/clock_gate.sv",
+    "rtl/level_counters.sv",
+    "tests/models/gate_activity.sv",
+    "tests/models/ICGx1_ASAP7_75t_R.sv",
+    "tests/level_counters_tb.sv",
+]
+plusargs = ["+test=random", "+test=sparse", "+test=lag", "+test=carry_9_bits", "+test=carry_18_bits", "+test=reset", "+test=scan"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chabahar_cor.func.sdc"]
