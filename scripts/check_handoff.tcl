@@ -261,8 +261,13 @@ foreach {pin more} $untimed {
 }
 # The top ties the chain inputs of the last row's tiles, and the timer
 # warns at its first look that a model cannot see gates switch as one.
+# Where a tile's scan chain ends on the register that also drives one of
+# its chain outputs, the tile south of it reads its chain and scan inputs
+# from that one register, and the timer warns that the model cannot know
+# that they switch as one; each pin's arcs are timed as they are.
 guarded "top first timing" {sta::worst_slack -max} {
     STA-3793 {"tied chain inputs of the last row's tiles" {unseen here: (?:u_tile_3_\d/chain_in\[\d\](?:, | and \d+ more\.?$|$))+$}}
+    STA-3792 {"chain and scan inputs from one register of the tile to the south" {switch as one: (?:u_tile_[0-2]_\d/(?:chain_in|scan_in)\[\d\](?:, | and \d+ more\.?$|$))+$}}
 }
 guarded "top SPEF" [list read_spef $path(top,SPEF)]
 foreach mode $modes {
