@@ -13,7 +13,7 @@ module level_counters_tb;
   localparam int RING = 8;
   localparam int RESET_CYCLES = 16;
   localparam int WATCHDOG = 40000;
-  localparam int LONG_WATCHDOG = 600000;
+  localparam int LONG_WATCHDOG = 1700000;
 
   // run selection
   string test_name;
@@ -579,8 +579,29 @@ module level_counters_tb;
   // Counts across 262,143 to 262,144, then a reset with all three segments
   // of those counters non-zero, and a snapshot of the counts since the
   // reset. A second crossing restarts in the middle of the carries.
+  // Every counter past 2^18 in one integration: each stream sends each
+  // pair of codes in turn for 2^18 + 8 samples, so that the last segment of
+  // all 64 counters counts, each snapshotted when its phase ends
+  task automatic every_counter_into_segment_2();
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 262144 + 8; t++) begin
+        logic [39:0] word;
+        for (int s = 0; s < STREAMS; s++) word[5 * s +: 5] = {1'b1, 2'(s + k), 2'(s + 1 + k)};
+        put(word, k == 0 && t == 0, t == 262144 + 7);
+      end
+    end
+    idle(4);
+    put(random_word(0), 0, 1);
+    settle();
+    for (int i = 0; i < COUNTERS; i++)
+      if (plan[i] < 262144)
+        fail($sformatf("bench: %s counted only %0d", counter_name(i), plan[i]));
+    snap_whole();
+  endtask
+
   task automatic run_carry_18_bits();
     start();
+    every_counter_into_segment_2();
     staggered(262144 + 700, 1, 262136, 262160);
     snap_whole();
     for (int s = 0; s < STREAMS; s++)
