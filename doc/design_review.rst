@@ -626,15 +626,21 @@ figures, and found none of high severity. No finding changed the RTL.
        restarts the counters.
      - medium; tests added
      - An SRAM gate bench counts every macro clock pulse against the
-       chip enable and is an extra bench of the top's sign-off, so its
-       mutants meet it. A level counter bench counts every segment's
-       and every snapshot gate's pulses and resets the counters in
-       mid-count, then snapshots them; it is an extra bench of the top's
-       sign-off too. ``make check-selftest`` runs both benches on copies
-       with an SRAM gate held open, a segment gate without its reset term
-       and a snapshot gate opened on a restart, and sees each fail.
-     - ``make check-gates``; the top's extra benches ``sram_gate_tb``
-       and ``level_counters_tb``; ``make check-selftest``
+       chip enable, and a level counter bench every segment's and every
+       snapshot gate's pulses, resets the counters in mid-count, then
+       snapshots them, and takes every counter past 2^18 samples.
+       ``make check-selftest`` runs both benches on copies with an SRAM
+       gate held open, a segment gate without its reset term and a
+       snapshot gate opened on a restart, and sees each fail. Sign-off's
+       mutants, drawn in the top's flattened design, cannot reach these
+       benches, which build one module each: a first configuration that
+       listed them as extra benches of the top caught no mutant with
+       them. Three mutants in the counters' last segments survive the
+       main bench, which never counts 2^18 samples in an integration;
+       the level counter bench fails on copies made by hand with the
+       same changes (runs record).
+     - ``make check-gates`` (in CI and ``make signoff``);
+       ``make check-selftest``
    * - R5-3
      - The strip takes 196 new gates in a fixed outline whose denser
        trials in 1.1 left hold misses.

@@ -27,36 +27,12 @@ lef = "build/cor_tile/cor_tile.lef"
 gds = "build/cor_tile/final.gds"
 lib = { slow = "build/cor_tile/cor_tile_slow.lib", typical = "build/cor_tile/cor_tile_typical.lib", fast = "build/cor_tile/cor_tile_fast.lib" }
 
-# An SRAM macro behind its clock gate, alone: read data against a reference
-# memory, and every pulse of the macro's clock against the cycles with its
-# chip enable, which no result of the main bench shows.
-[[extra_bench]]
-top = "sram_gate_tb"
-files = [
-    "rtl/clock_gate.sv",
-    "rtl/sram_256x64.sv",
-    "tb/models/sram_activity.sv",
-    "tb/models/fakeram_256x64.sv",
-    "tests/models/gate_activity.sv",
-    "tests/models/ICGx1_ASAP7_75t_R.sv",
-    "tests/sram_gate_tb.sv",
-]
-plusargs = ["+test=random", "+test=sparse", "+test=dense", "+test=test_enable"]
-
-# The level counters: every pulse of each segment's clock gate against the
-# samples, restarts and resets due, and of each snapshot gate against the
-# kept ends; counts compared every cycle, a reset in mid-count and scan_en
-# bursts included
-[[extra_bench]]
-top = "level_counters_tb"
-files = [
-    "rtl/clock_gate.sv",
-    "rtl/level_counters.sv",
-    "tests/models/gate_activity.sv",
-    "tests/models/ICGx1_ASAP7_75t_R.sv",
-    "tests/level_counters_tb.sv",
-]
-plusargs = ["+test=random", "+test=sparse", "+test=lag", "+test=carry_9_bits", "+test=carry_18_bits", "+test=reset", "+test=scan"]
+# The SRAM gate bench and the level counter bench instantiate one module
+# each, not the top. Sign-off draws its mutants in the top's flattened
+# design, which those benches never build, so as extra benches here they
+# caught none and took most of the mutant runs' time (the level counter
+# bench's long run alone 35 to 43 s a mutant). They run in make check-gates,
+# in CI and in make signoff, beside the top's sign-off.
 
 [[mode]]
 name = "func"
