@@ -418,6 +418,9 @@ check-markers-selftest:
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # the tile's coverage runs its extra bench too (the shadow clock count)
 CI_TILE_ONLY ?= design,bench,coverage
+# Sign-off's own simulations in CI run 8 at a time (the machine has 15
+# cores); the flow's stages keep THREADS, so their results do not move.
+CI_JOBS ?= 8
 CI_LOGS := build/ci
 
 define ci_step
@@ -430,13 +433,13 @@ endef
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
-	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(THREADS) --out build/signoff/chabahar_cor.function)
-	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(THREADS) --out build/signoff/cor_tile.function)
+	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/chabahar_cor.function)
+	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(CI_JOBS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)
-	$(call ci_step,tile_signoff_early,signoff run signoff/cor_tile.toml --early build/cor_tile/place.def -j $(THREADS) --out build/signoff/cor_tile.early)
+	$(call ci_step,tile_signoff_early,signoff run signoff/cor_tile.toml --early build/cor_tile/place.def -j $(CI_JOBS) --out build/signoff/cor_tile.early)
 	$(call ci_step,top_place,$(MAKE) place LEVEL=chabahar_cor)
-	$(call ci_step,top_signoff_early,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --early build/chabahar_cor/place.def -j $(THREADS) --out build/signoff/chabahar_cor.early)
+	$(call ci_step,top_signoff_early,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --early build/chabahar_cor/place.def -j $(CI_JOBS) --out build/signoff/chabahar_cor.early)
 	$(call ci_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call ci_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(call ci_step,floorplan_check_selftest,$(MAKE) check-floorplan-selftest)
