@@ -9,62 +9,104 @@ four ``fakeram_256x64`` SRAMs and its own logic. The chip carries four
 cores, each beside its own sub-band filter bank, which sits in the
 core's notch and drives the eight sample streams into the notch edges.
 Ports and protocols are in the interface specification, the floorplan
-and budgets in the implementation plan. These notes describe outline
-1.1, the default of make's ``OUTLINE``. Measured figures stand in tables,
-each row naming its run, so that a later run can replace them. The runs
-quoted:
+and budgets in the implementation plan. These notes describe release
+1.3 in outline 1.1, the default of make's ``OUTLINE``. Measured figures
+stand in tables, each row naming its run, so that a later run can replace
+them. The runs quoted:
 
 ================  ==========================================================
 name              run
 ================  ==========================================================
 top sign-off      whole sign-off of ``chabahar_cor`` within ``make signoff
-                  SIGNOFF_FLAGS=--record`` at commit 138c2d5, from a clean
-                  checkout with an empty build: SIGNOFF PASS,
-                  29 checks (build/signoff/chabahar_cor)
-tile sign-off     whole sign-off of ``cor_tile`` in the same run: SIGNOFF
-                  PASS, 27 checks (build/signoff/cor_tile)
+                  SIGNOFF_FLAGS=--record`` at commit 82aad06, from a clean
+                  checkout with an empty build (build/signoff/chabahar_cor)
+tile sign-off     whole sign-off of ``cor_tile`` in the same run
+                  (build/signoff/cor_tile)
 routed top        build/chabahar_cor/final.def of that run, with the tile's
                   build/cor_tile/final.def, both levels' hand-off views and
                   the top's bumps (build/chabahar_cor/bumps.toml)
 own checks        ``make check-clock``, ``check-flat``, ``check-handoff``
-                  and ``check-scan``, run one at a time on the routed
-                  layouts of that run, tiles included
+                  and ``check-scan`` in the same run, on its routed
+                  layouts, tiles included
+power groups      ``make power-groups`` on the two sign-off folders of
+                  that run
 ================  ==========================================================
 
-Both sign-offs are recorded in runs record "Release 1.1: denser tile and
-smaller die". The own checks quoted here were run at the same commit on a
-build whose DEFs equal that run's byte for byte, as do its netlists,
-extracted wires and hand-off views, and they printed the same figures as
-the run's own checks. Release 1.0's outline still builds with
-``OUTLINE=1.0``, and its figures are in runs record "Closure at one commit
-and release 1.0".
+Both sign-offs are recorded in runs record "Release 1.3: power recovery",
+with release 1.2's figures beside them. Releases 1.0, 1.1 and 1.2 rebuild
+at their own commits (README, "Release history").
 
-Release 1.2: ECO 1
-------------------
+Release 1.3: power and gated clocks
+-----------------------------------
 
-Chip integration takes release 1.2, the top after ECO 1, from
-build/chabahar_cor_eco1/handoff (``make handoff gds
-LEVEL=chabahar_cor_eco1``). It has the same outline, pins, pin order,
-tiles, SRAMs, supply grid and clock tree as release 1.1, so the
-floorplan, pin and power notes below hold unchanged, and its views have
-the same names (``chabahar_cor.*``). What the ECO adds is in the
-interface specification: ``DROPPED`` at 0x018 counts the integrations that
-rule 1 drops, and ``CTRL.OVERRUN_IRQ_EN`` (bit 3) lets OVERRUN raise
-``irq``, which is now (READY and IRQ_EN) or (OVERRUN and OVERRUN_IRQ_EN),
-registered on ``axi_clk``. Software that clears OVERRUN reads DROPPED
-after the clear, because a drop in the core cycle before the clear is
-counted but leaves OVERRUN low.
+Chip integration takes release 1.3 from build/cor_tile/handoff and
+build/chabahar_cor/handoff (``make signoff``, or ``make handoff gds`` at
+each level). Its function is release 1.2's: the RTL carries ECO 1
+(``DROPPED`` at 0x018 and ``CTRL.OVERRUN_IRQ_EN``, bit 3), so software and
+the test program of 1.2 apply, except the chain lengths below. Software
+that clears OVERRUN reads DROPPED after the clear, because a drop in the
+core cycle before the clear is counted but leaves OVERRUN low. The
+outline, pins, pin order, bumps, supply grid and channels are release
+1.1's, as are the views' names.
 
-In the layout the ECO added 17 flops (``u_integration_ctrl.dropped[15:0]``
-and ``u_axi_slave.overrun_irq_enable``) and the cells of the new read mux
-and count logic in free sites of the south strip, removed the cells of
-the old read mux that nothing read any more, and routed the changed
-nets again on M2 to M7. It added no spare cells and no clock buffers:
-the new flops hang on existing leaves of the clock tree. Scan chains 4
-to 7 now hold 1,410, 1,425, 1,410 and 139 flops (1.1: 1,409, 1,410, 1,410
-and 138); the test program's chain lengths must follow. The ECO's figures are in the runs record "Release
-1.2: ECO 1, dropped integrations and the overrun interrupt", and the
-table under "Hand-off views" gives both releases' timing.
+Power over the locked workload at TT (activity without cell delays, so
+glitch power is left out):
+
+=============================  ============  ============  ================
+figure                         1.3           1.2           run
+=============================  ============  ============  ================
+one tile                       4.555 mW      5.512 mW      tile sign-off
+  of it clock network          0.883 mW      1.066 mW      power groups
+one core                       92.14 mW,     119.74 mW,    top sign-off
+                               *estimate*    *estimate*
+  the 16 tiles                 72.88 mW      88.19 mW      power groups
+  the four SRAMs               13.77 mW      23.99 mW      power groups
+  the top's own cells          5.50 mW       7.56 mW       power groups
+four cores                     368.6 mW,     479.0 mW,     four times the
+                               *estimate*    *estimate*    core
+=============================  ============  ============  ================
+
+Each SRAM counts with the 3 mW that the specification adds and with its
+Liberty figure, whose clock pin draws 2.69 pJ on every edge that reaches
+it. The SRAM saving rests on the workload's short integrations, whose
+chip enables are high in about 0.1 of the cycles; integrations of nine
+windows or more keep the active buffer's macros busy for about half of
+each readout (duty about 0.26), and the four SRAMs then draw about 1.8 mW
+more. Leakage is 0.57 mW of a core.
+
+The new gated clocks. Each gate is the kit's ICG cell, whose test enable
+is ``scan_en``: in shift every gate is open, and in capture, with
+``scan_en`` low, each gated register takes a pulse only under its
+enable, as in functional mode. Duty is pulses a cycle over the workload
+(power groups).
+
+==========================  =====  =============================  ===========  =================
+gate                        count  enable                         registers    duty
+==========================  =====  =============================  ===========  =================
+lag high sum bits, in each  64 a   a dump, or a carry or borrow   10 a gate    0.13 (0.001 to
+tile (real, imaginary)      tile   out of the low five bits with               0.24)
+                                   a valid pair
+SRAM clock, beside each     4      the macro's registered chip    the macro    0.10 to 0.11
+macro's clock pin (ICGx5)          enable
+level counter segment       192    reset, a restart or a count    9, 9 or 7    0.085 (0.002 to
+                                                                                0.42)
+==========================  =====  =============================  ===========  =================
+
+The tiles' shadow gates (32 a tile) and the level counters' snapshot
+gates (24) are 1.2's. The clock tree removes the root buffer behind each
+sum gate, so the gate drives its ten flops directly; at TT the slowest
+clock edge in the tile, at such a flop, is 59.7 ps against the kit's
+limit of 60 ps (tile sign-off). The SRAM gates stand on the register
+tree's net that brings each macro's clock pin closest to 50 ps before
+the strip's registers; the routed lead at SS is 44.9 ps.
+
+The static drop falls with the power: the top's worst is 1.197% on VDD
+and 1.441% on VSS (1.2: 1.318% and 2.008%), the tile's 0.236% on both
+(1.2: 0.220% and 0.246%); see Power below for the table.
+
+Scan chains 4 to 7 now hold 1,415, 1,415, 1,415 and 139 flops (1.2:
+1,410, 1,425, 1,410 and 139); the tiles' chains keep 8,736 flops each. The
+test program's chain lengths must follow.
 
 Placement beside the filter bank
 --------------------------------
@@ -197,11 +239,13 @@ same source outside the core, its rising edges aligned to those of
 ordinary path of one core period. Inside, the core tree is balanced to
 the tiles' own insertion delay, and the SRAM clock pins lead the
 registers by design for the SRAMs' hold and read data. The flow aims
-them 50 ps before the mean of the strip's registers at SS, and each SRAM
-takes the net of the tree that comes nearest that aim. In the routed
-top they arrive at 395.2 ps on average at SS, 25.1 ps before the mean of
-the top's ``core_clk`` registers (420.3 ps, from the clock report of the
-routed top). The AXI tree is balanced to the core tree.
+them 50 ps before the mean of the strip's registers at SS; each SRAM's
+clock passes its clock gate, which stands beside the macro's clock pin
+on the register tree's net that comes nearest that aim. In the routed
+top they arrive at 385.4 ps on average at SS, 44.9 ps before the mean of
+the top's ``core_clk`` registers (430.3 ps, from the clock report of the
+routed top). The level counters' registers sit behind their segment
+gates and are the top's latest sinks. The AXI tree is balanced to the core tree.
 
 The limits are the implementation plan's ("Clocking"), checked at each
 corner by ``make check-clock``; the sign-off limits do not hold them.
@@ -212,27 +256,31 @@ the spread of all its sinks: tile and top registers, SRAM clock pins.
 ============================  ========  ===========  ========  ======  ===========
 figure, ps                    slow SS   typical TT   fast FF   limit   run
 ============================  ========  ===========  ========  ======  ===========
-core_clk insertion            434.1     331.3        273.7     595     own checks
-core_clk skew                 39.7      31.1         28.5      100     own checks
-axi_clk insertion             435.8     331.8        271.5     714     own checks
-axi_clk skew                  14.4      11.7         10.0      100     own checks
-core_clk, tile registers      400.2 to  301.7 to     245.2 to  --      own checks
-                              417.3     313.7        255.6
-core_clk, top registers       397.4 to  306.8 to     254.9 to  --      own checks
-                              434.1     331.3        273.7
-core_clk, SRAM clock pins     394.4 to  300.2 to     246.7 to  --      own checks
-                              395.8     300.9        247.0
+core_clk insertion            451.2     342.3        280.7     595     own checks
+core_clk skew                 73.8      52.5         40.6      100     own checks
+axi_clk insertion             455.8     349.5        288.3     714     own checks
+axi_clk skew                  6.7       10.6         12.9      100     own checks
+core_clk, tile registers      411.9 to  308.2 to     249.4 to  --      own checks
+                              441.5     331.9        270.1
+core_clk, top registers       409.8 to  314.1 to     260.2 to  --      own checks
+                              451.2     342.3        280.7
+core_clk, SRAM clock pins     377.4 to  289.8 to     240.1 to  --      own checks
+                              393.2     300.1        247.1
 ============================  ========  ===========  ========  ======  ===========
+
+The skew of ``core_clk`` spans the SRAM pins' lead (by design) and the
+level counters' gates; release 1.2 read 41.7 ps at SS.
 
 The sign-off runs read the mean arrival at all three corners:
 
 ============================  ===========  ===========  ===========  =============
 mean arrival, ps              slow SS      typical TT   fast FF      run
 ============================  ===========  ===========  ===========  =============
-core_clk, top registers       427.7        328.4        272.4        top sign-off
-axi_clk, top registers        423.8        323.3        265.1        top sign-off
-tile registers, from its pin  173.8        121.9        93.1         tile sign-off
-clock slew at register pins   --           25.3         --           top sign-off
+core_clk, top registers       432.9        331.1        273.6        top sign-off
+axi_clk, top registers        451.3        343.4        281.1        top sign-off
+tile registers, from its pin  196.9        137.4        104.4        tile sign-off
+clock slew at register pins   --           30.5 top,    --           both sign-offs
+                                           59.7 tile
                                            (limit 60)
 ============================  ===========  ===========  ===========  =============
 
@@ -341,7 +389,7 @@ on the M9 strap under each bump (29 on ``VDD`` and 20 on ``VSS``).
 signoff/chabahar_cor.bumps-1.1.toml, which the sign-off's configuration
 includes for outline 1.1. ``make check-bump-sources``, which ``make
 signoff`` runs, fails when that list is not the build's bumps. The list
-at commit 138c2d5 holds the bumps of the build measured here.
+at commit 82aad06 holds the bumps of the build measured here (unchanged since release 1.1).
 
 The static drop limit is 3% per rail, split between the levels, whose
 drops add: 0.5% inside a tile and 2.5% at the top. By budget the chip
@@ -350,29 +398,30 @@ has no share left; by measurement it has what the two levels leave.
 ==============================  ==============================  ========  =============
 figure                          value                           limit     run
 ==============================  ==============================  ========  =============
-power over the workload, TT     119.7 mW                        --        top sign-off
-in the tiles and SRAMs          112.2 mW                        --        top sign-off
-in the top's own cells          7.5 mW                          --        top sign-off
-one tile                        5.51 mW (1.07 mW                --        tile sign-off
+power over the workload, TT     92.14 mW                        --        top sign-off
+in the tiles and SRAMs          86.64 mW                        --        top sign-off
+in the top's own cells          5.50 mW                         --        top sign-off
+one tile                        4.555 mW (0.883 mW              --        tile sign-off
                                 of it clock)
-static drop, top, VDD           1.316% (9.2 mV)                 2.5%      top sign-off
-static drop, top, VSS           2.005% (14.0 mV)                2.5%      top sign-off
-static drop, tile, VDD          0.220% (1.5 mV)                 0.5%      tile sign-off
-static drop, tile, VSS          0.246% (1.7 mV)                 0.5%      tile sign-off
-left for the chip, VDD          1.46% (10.2 mV)                 3%        both, summed
-left for the chip, VSS          0.75% (5.3 mV)                  3%        both, summed
+static drop, top, VDD           1.197% (8.4 mV)                 2.5%      top sign-off
+static drop, top, VSS           1.441% (10.1 mV)                2.5%      top sign-off
+static drop, tile, VDD          0.236% (1.7 mV)                 0.5%      tile sign-off
+static drop, tile, VSS          0.236% (1.7 mV)                 0.5%      tile sign-off
+left for the chip, VDD          1.57% (11.0 mV)                 3%        both, summed
+left for the chip, VSS          1.32% (9.3 mV)                  3%        both, summed
 ==============================  ==============================  ========  =============
 
 The power is the bench's workload run (30.8 us, each tile counted with
 its own run's figure), from activity without cell delays, so glitch
 power is left out. The drop is static, with ideal supplies at the feed
-points above. The top's worst points are at a clock buffer of the strip
-(``clkbuf_4_2__f_clock_strip_clk``, at (93.42, 15.93) on VDD and
-(93.42, 16.2) on VSS), between the two SRAMs of the first pair.
-The chip's share adds both levels' worst drops wherever they lie, so it
-errs on the safe side. **The SRAMs count with 3 mW each and a typical
-view only: the power, the static drop and the chip's share are
-estimates.** Four cores draw about 479 mW.
+points above. The top's worst points are at clock buffers of the strip
+(``clkbuf_4_1__f_clock_strip_clk`` at (92.93, 34.29) on VDD,
+``clkbuf_leaf_0_clock_strip_clk`` at (93.42, 24.3) on VSS), between the
+two SRAMs of the first pair. The chip's share adds both levels' worst
+drops wherever they lie, so it errs on the safe side. **The SRAMs count
+with 3 mW each and a typical view only: the power, the static drop and
+the chip's share are estimates.** Four cores draw about 369 mW (release
+1.2: 479 mW).
 
 Scan
 ----
@@ -391,10 +440,10 @@ chain    what                                 clock     flops   south x
 0 to 3   tile column c: up segment 0 of rows  core_clk  8,736   60, 117,
          0 to 3, down segment 1 of rows 3                       144, 221
          to 0 (8 x 1,092)
-4 to 6   top registers on core_clk, by        core_clk  1,409,  120 to
-         location                                       1,410,  122
-                                                        1,410
-7        top registers on axi_clk             axi_clk   138     122 to
+4 to 6   top registers on core_clk, by        core_clk  1,415,  120 to
+         location                                       1,415,  122
+                                                        1,415
+7        top registers on axi_clk             axi_clk   139     122 to
                                                                 123
 =======  ===================================  ========  ======  ========
 
@@ -410,9 +459,8 @@ Hand-off views
 Each level's views are built into build/LEVEL/handoff/ with a MANIFEST
 that lists every file's size and sha256::
 
-    make handoff LEVEL=cor_tile           # the tile's views
-    make handoff gds LEVEL=chabahar_cor   # release 1.1's top: views and GDS
-    make handoff gds LEVEL=chabahar_cor_eco1   # release 1.2's top, after ECO 1
+    make handoff gds LEVEL=cor_tile       # the tile's views and GDS
+    make handoff gds LEVEL=chabahar_cor   # the top's views and GDS
     make signoff                          # both levels, sign-off, own checks
     make check-handoff                    # reads the views back
 
@@ -469,21 +517,27 @@ Timing at sign-off, worst slack in ps of the functional mode:
 ==============  ===========  ===========  ===========  ==============
 level, check    slow SS      typical TT   fast FF      run
 ==============  ===========  ===========  ===========  ==============
-ECO top, setup  +130.6       +233.2       +290.0       ECO sign-off
-ECO top, hold   +34.3        +21.4        +11.7        ECO sign-off
-top, setup      +160.6       +251.8       +292.3       top sign-off
-top, hold       +34.8        +21.1        +11.6        top sign-off
-tile, setup     +28.3        +289.7       +429.7       tile sign-off
-tile, hold      +27.5        +16.4        +9.2         tile sign-off
+top, setup      +109.2       +208.3       +264.7       top sign-off
+top, hold       +25.8        +16.8        +12.1        top sign-off
+tile, setup     +37.2        +170.6       +205.6       tile sign-off
+tile, hold      +20.9        +14.7        +8.7         tile sign-off
 ==============  ===========  ===========  ===========  ==============
 
 Paths through the SRAMs are estimates in the top's figures. Flat across
-both levels (own checks) the worst setup at SS is +173.5 ps (tile to
-top), the worst hold at FF +21.1 ps (top to tile); on the ECO's top
-+119.9 ps and +21.5 ps. The ECO's top's figures come from the whole
-sign-off of ``chabahar_cor_eco1`` in ``make signoff
-SIGNOFF_FLAGS=--record`` at commit c894714 (SIGNOFF PASS, 30 checks), the
-others from 1.1's clean run at 138c2d5, which that run repeated exactly.
+both levels (own checks) the worst setup at SS is +111.6 ps (top to
+tile), the worst hold at FF +31.8 ps (tile to top). Release 1.2's top
+read +130.6 ps setup at SS and +11.7 ps hold at FF, its tile +28.3 ps
+and +9.2 ps.
+
+The slow model's ``clk`` pin carries a ``minimum_period`` of 985.2 ps
+(fast: 643.0 ps), as the model writer gives it; release 1.2's slow model
+carried 943.3 ps. The project has not traced which paths set that
+figure. On the slow hand-off views (netlist, SPEF, SDC, the tile's slow
+model) the timer's own ``report_clock_min_period`` gives 745.7 ps for
+``core_clk`` between registers and 831.3 ps with the port paths, and
+sign-off times the top at 941 ps with the SDC's exceptions and meets it
+by +109.2 ps at SS. A chip flow that checks the models' minimum period
+against the clock will flag the 985.2 ps, and should be told so.
 
 Timing models against flat timing
 ---------------------------------
@@ -501,24 +555,26 @@ slack, which is positive where the model is optimistic. Slack in ps:
 corner      direction    setup   setup   setup   hold    hold    hold
                          models  flat    error   models  flat    error
 ==========  ===========  ======  ======  ======  ======  ======  ======
-slow SS     top to tile  175.2   175.2   0.0     60.2    74.9    -14.7
-slow SS     tile to top  185.0   188.2   -3.2    101.8   109.9   -8.1
-typical TT  top to tile  253.8   253.8   +0.1    41.2    51.0    -9.8
-typical TT  tile to top  275.8   277.8   -2.0    57.9    63.2    -5.3
-fast FF     top to tile  293.1   293.1   0.0     28.8    35.4    -6.7
-fast FF     tile to top  326.5   328.1   -1.5    34.5    38.3    -3.8
+slow SS     top to tile  109.8   113.1   -3.3    67.3    89.2    -21.8
+slow SS     tile to top  184.1   187.2   -3.2    82.0    88.6    -6.6
+typical TT  top to tile  208.2   209.6   -1.4    45.6    59.3    -13.7
+typical TT  tile to top  273.0   274.9   -1.9    47.1    51.8    -4.7
+fast FF     top to tile  264.2   265.2   -1.0    32.7    42.4    -9.7
+fast FF     tile to top  321.9   323.4   -1.5    28.4    31.8    -3.4
 ==========  ===========  ======  ======  ======  ======  ======  ======
 
 The figures come from the read-back check among the own checks. Both
 sides read the hand-off SDC, whose port budgets name one reference
-register each. The flat check among the own checks
-reads the project's SDC instead, which picks its reference registers in
-the flat design, so its slacks differ (hold top to tile +21.1 ps at FF).
+register each. The flat check among the own checks reads the project's
+SDC instead, which picks its reference registers in the flat design, so
+its slacks differ (hold tile to top +31.8 ps at FF).
 
-On setup into the tiles the models agree with flat timing to the 0.1 ps
-that the check prints, and at TT they are optimistic there by that
-0.1 ps. Everywhere else they are pessimistic, by up to 3.2 ps on setup
-and 14.7 ps on hold, most of it on hold into the tiles. The read-back
-fails if a model turns optimistic by more than 5 ps, which would take
-margin from the chip. The 0.1 ps at TT is well inside that limit, so the
-chip needs no extra margin for the models.
+The models are pessimistic at every corner and in both directions, by
+1.0 to 3.3 ps on setup and 3.4 to 21.8 ps on hold, most of it on hold
+into the tiles. The read-back fails if a model turns optimistic by more
+than 5 ps, which would take margin from the chip; the chip needs no
+extra margin for the models. Where a tile's scan chain ends on the
+register that drives one of its chain outputs, the tile to its south
+reads both inputs from that register, and the timer warns that a model
+cannot know that they switch together; the read-back lists that warning
+and times each pin's arcs as they are.

@@ -241,3 +241,43 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 0
      - 3,145 own cells; 254 added, 166 removed
      - Release 1.2: ECO 1, dropped integrations and the overrun interrupt
+   * - gated tile, core sized by cells
+     - cor_tile
+     - routed, sign-off power
+     - --
+     - --
+     - --
+     - --
+     - --
+     - die 48.33 um; 4.945 mW
+     - Release 1.3: power recovery
+   * - gated tile, 1.1's core, root buffers removed
+     - cor_tile
+     - routed, whole sign-off
+     - +36.3 (sign-off, SS)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0
+     - 4.680 mW
+     - Release 1.3: power recovery
+   * - release 1.3
+     - cor_tile
+     - clean make signoff from RTL, hand-off, whole sign-off, release run
+     - +37.2 (sign-off, SS)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0
+     - 1,609.7; 4.555 mW
+     - Release 1.3: power recovery
+   * - release 1.3
+     - chabahar_cor
+     - clean make signoff from RTL, hand-off, whole sign-off, release run
+     - +109.2 (sign-off, SS)
+     - 0
+     - +12.1 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out); sign-off drc 0
+     - 3,140 own cells; 92.14 mW
+     - Release 1.3: power recovery

@@ -1,19 +1,19 @@
 name,figure,value
 chabahar_cor,bench_cycles,32741
 chabahar_cor,bench_products_per_cycle,512
-chabahar_cor,cell_area_um2,3132.25
+chabahar_cor,cell_area_um2,3139.85
 chabahar_cor,core_area_um2,61392
 chabahar_cor,die_area_um2,62473.8
-chabahar_cor,excepted_endpoints,3936
+chabahar_cor,excepted_endpoints,4354
 chabahar_cor,exceptions,8
-chabahar_cor,hold_slack_ns,0.011598
+chabahar_cor,hold_slack_ns,0.012129
 chabahar_cor,max_delays_ns,10.941
 chabahar_cor,period_ns,0.941
-chabahar_cor,power_mw,119.692
-chabahar_cor,setup_slack_ns,0.160562
-chabahar_cor,synth_cells,14305
-chabahar_cor,timed_endpoints,18857
-chabahar_cor,wire_length_um,166729
+chabahar_cor,power_mw,92.1422
+chabahar_cor,setup_slack_ns,0.109245
+chabahar_cor,synth_cells,14080
+chabahar_cor,timed_endpoints,19317
+chabahar_cor,wire_length_um,164778
 chabahar_cor_eco1,bench_cycles,32741
 chabahar_cor_eco1,bench_products_per_cycle,512
 chabahar_cor_eco1,cell_area_um2,3145.3
@@ -31,15 +31,15 @@ chabahar_cor_eco1,timed_endpoints,18925
 chabahar_cor_eco1,wire_length_um,172672
 cor_tile,bench_cycles,32741
 cor_tile,bench_products_per_cycle,512
-cor_tile,cell_area_um2,1533.68
+cor_tile,cell_area_um2,1609.68
 cor_tile,core_area_um2,1963.05
 cor_tile,die_area_um2,2159.12
 cor_tile,excepted_endpoints,0
 cor_tile,exceptions,2
-cor_tile,hold_slack_ns,0.009232
+cor_tile,hold_slack_ns,0.008681
 cor_tile,period_ns,0.941
-cor_tile,power_mw,5.51209
-cor_tile,setup_slack_ns,0.028348
-cor_tile,synth_cells,8760
-cor_tile,timed_endpoints,8844
-cor_tile,wire_length_um,23282.2
+cor_tile,power_mw,4.55455
+cor_tile,setup_slack_ns,0.037218
+cor_tile,synth_cells,9728
+cor_tile,timed_endpoints,8972
+cor_tile,wire_length_um,24456.8
