@@ -132,8 +132,10 @@ Closed, at commit 82aad06:
   check-selftest`).
 - The fresh review of the power plan (R5-1 to R5-10) has its cases and
   runs in doc/design_review.rst.
-- CI (`make ci`) passes from a clean clone: 17 of 17 steps at 027ad6c, in
-  27 minutes while a release run held 8 of the machine's 15 cores.
+- CI (`make ci`) passes from a clean clone with an empty HOME: 17 of 17
+  steps at 30d7bc3 in 22 minutes on an otherwise idle machine (the top's
+  bench, coverage and mutants 12.4 of them), and 17 of 17 at 027ad6c in
+  27 minutes while a release run held 8 of the 15 cores.
 
 Open:
 
