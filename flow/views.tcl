@@ -70,5 +70,27 @@ if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
 
+# Arcs that the mode's constants hold off only through a side input (the
+# top's reset selects, A2 to Y under test_mode = 0) are disabled outright.
+# The level's own timing has them off already, but the model step carries
+# a reset pin's arrival through them because the pin has a false path, and
+# that arrival's window on the reset tree slows the paths beside it. The
+# top's clk minimum_period came out at 985 ps where its own timing needs
+# 933 ps, and some AXI setup arcs up to 48 ps high.
+tee -quiet -variable disabled_edges report_disabled_edges
+set held {}
+foreach line [split $disabled_edges \n] {
+    if {![regexp {^(\S+) ([^/\s]+) ([^/\s]+) constant((?: \S+=\S+)*)$} $line -> inst from to values]} {
+        continue
+    }
+    set constants [lmap value $values { lindex [split $value =] 0 }]
+    set pin [get_pins -quiet $inst/$to]
+    if {$from ni $constants && [llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+        set_disable_timing -from $from -to $to [get_cells $inst]
+        lappend held "$inst $from->$to"
+    }
+}
+puts "views: arcs held off by constants, now disabled: [expr {[llength $held] ? [join $held {, }] : "none"}]"
+
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
     $BUILD_DIR/${DESIGN_NAME}_$role.lib

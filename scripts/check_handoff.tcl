@@ -6,7 +6,9 @@
 # it with no warning; and the top timed on the tile's models against the
 # flat top with the tiles' netlists and SPEFs inside (the approach of
 # scripts/flat_read.tcl), for the worst setup and hold slack of the paths
-# into the tiles from the top and out of the tiles to the top.
+# into the tiles from the top and out of the tiles to the top. Each
+# model's minimum_period on a clock pin must not exceed the period that its
+# level's functional constraints give that clock.
 #
 # Files come from build/LEVEL/handoff, and each may be replaced by a path
 # in the environment (TILE_LEF, TOP_SDC_func, ...; kinds LEF, NETLIST, LIB,
@@ -129,6 +131,49 @@ foreach level {tile top} {
     if {[[ord::get_db] findMaster $name] eq "NULL" || [llength [get_lib_cells -quiet */$name]] != 1} {
         fail "$level: no abstract or no timing view of $name"
     }
+}
+
+# least period of each clock pin of a level's timing view, in ps
+proc model_periods {level} {
+    set file $::path($level,LIB)
+    if {[catch {
+        set in [open $file]
+        set text [read $in]
+        close $in
+    } error]} {
+        fail "$level Liberty: cannot read $file: $error"
+    }
+    if {![regexp {time_unit : "(1|10|100)(ps|ns)"} $text -> scale unit]} {
+        fail "$level Liberty: no time unit in $file"
+    }
+    set scale [expr {$scale * ($unit eq "ns" ? 1000 : 1)}]
+    set groups [regexp -all {timing_type : minimum_period;} $text]
+    set found [regexp -all -inline {related_pin : "([^"]+)";\s*timing_type : minimum_period;\s*rise_constraint\(\w+\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\(\w+\) \{\s*values\("([^"]*)"\);} $text]
+    if {[llength $found] != 4 * $groups} {
+        fail "$level Liberty: cannot read [expr {$groups - [llength $found] / 4}] of $groups minimum_period groups in $file"
+    }
+    set periods {}
+    foreach {group pin rise fall} $found {
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+            fail "$level Liberty: minimum_period of $pin is '$rise' and '$fall' in $file"
+        }
+        dict set periods $pin [expr {max($rise, $fall) * $scale}]
+    }
+    return $periods
+}
+foreach level {tile top} {
+    set model_period($level) [model_periods $level]
+}
+
+# each clock port's period in the constraints just read, in ps
+proc clock_periods {} {
+    set periods {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set periods [get_full_name $source] [expr {[$clock period] * 1e12}]
+        }
+    }
+    return $periods
 }
 
 # Physical-only cells (taps, fillers, decaps) have a LEF and no Liberty,
@@ -280,6 +325,7 @@ foreach mode $modes {
 if {[lindex $modes end] ne "func"} {
     fail "the functional mode must be read last"
 }
+set signed(top) [clock_periods]
 set model [boundary model]
 
 # the tile alone, each mode
@@ -289,6 +335,7 @@ foreach mode $modes {
     guarded "tile SPEF" [list read_spef $path(tile,SPEF)] $spef_allowed
     read_mode tile $mode
 }
+set signed(tile) [clock_periods]
 set tile_setup [sta::worst_slack -max]
 set tile_hold [sta::worst_slack -min]
 
@@ -341,11 +388,33 @@ foreach side {max min} kind {setup hold} {
     }
 }
 puts [format "  %-8s tile alone: setup %.1f ps, hold %.1f ps" $corner $tile_setup $tile_hold]
+
+# each model's minimum_period against its level's functional periods
+set periods {}
+foreach level {tile top} {
+    dict for {port period} $signed($level) {
+        if {![dict exists $model_period($level) $port]} {
+            lappend periods "$level $port none"
+            lappend misses "$level model: no minimum_period on its clock pin $port"
+            continue
+        }
+        set least [dict get $model_period($level) $port]
+        lappend periods [format "%s %s %.1f/%g ps" $level $port $least $period]
+        if {$least > $period} {
+            lappend misses [format "%s model: %s minimum_period %.1f ps above %g ps" $level $port $least $period]
+        }
+    }
+    foreach pin [dict keys $model_period($level)] {
+        if {![dict exists $signed($level) $pin]} {
+            lappend misses "$level model: minimum_period on $pin, which no clock of the constraints reaches"
+        }
+    }
+}
 dict for {what count} $counts {
     puts "    allowed: $count x $what"
 }
 foreach miss $misses {
     puts "MISS: $corner $miss"
 }
-puts "[expr {[llength $misses] ? "FAIL" : "PASS"}] $check $corner: models/flat [join $figures {, }]"
+puts "[expr {[llength $misses] ? "FAIL" : "PASS"}] $check $corner: models/flat [join $figures {, }]; minimum period [join $periods {, }]"
 exit [expr {[llength $misses] > 0}]

@@ -296,17 +296,24 @@ def handoff_command(damage_env=""):
 
 # handoff: the top's functional constraints on a port that is not there, a
 # tile abstract with a pin on a layer that the kit lacks, a top timing view
-# that is not there
+# that is not there, a top timing view whose clk needs 1191 ps
 def handoff_cases():
     sdc = TOP / "handoff" / "chabahar_cor.func.sdc"
     lef = TILE / "handoff" / "cor_tile.lef"
-    for path in (sdc, lef):
+    lib = TOP / "handoff" / "chabahar_cor_slow.lib"
+    for path in (sdc, lef, lib):
         if not path.exists():
             raise SystemExit(f"FAIL selftest: no {path}; make handoff first")
     unknown = damage("top.unknown_port.func.sdc",
                      substitute(sdc.read_text(), r"\[get_ports \{irq\}\]", "[get_ports {irq_n}]"))
     layer = damage("tile.bad_layer.lef",
                    substitute(lef.read_text(), r"(  PIN x_in\[0\]\n(?:.*\n){3}\s+LAYER )M4 ;", r"\1M42 ;"))
+    slow_clock = damage("top.slow_clock.lib",
+                        substitute(lib.read_text(),
+                                   r'(related_pin : "clk";\s*timing_type : minimum_period;\s*'
+                                   r'rise_constraint\(scalar\) \{\s*values\(")[0-9.]+'
+                                   r'("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[0-9.]+',
+                                   r"\g<1>1191.0\g<2>1191.0"))
     yield "handoff", handoff_command(), [
         ("sdc_unknown_port", handoff_command(f"TOP_SDC_func={unknown}"),
          r"FAIL check-handoff slow: top func SDC: \d+ warnings: .*irq_n"),
@@ -314,6 +321,8 @@ def handoff_cases():
          r"FAIL check-handoff slow: tile LEF: \d+ warnings: .*M42"),
         ("no_lib", handoff_command(f"TOP_LIB={WORK / 'missing.lib'}"),
          r"FAIL check-handoff slow: no file \S*missing\.lib"),
+        ("clock_period_raised", handoff_command(f"TOP_LIB={slow_clock}"),
+         r"MISS: slow top model: clk minimum_period 1191\.0 ps above 941 ps"),
     ]
 
 
