@@ -12,6 +12,9 @@
 #                                 for each corner, in build/LEVEL/handoff with a
 #                                 MANIFEST
 #   make gds LEVEL=cor_tile       the routed tile's GDS
+#   make spares LEVEL=cor_tile    the routed tile's spare cells in build/LEVEL/spares.tsv
+#   make spare-query TYPE=NAND2x1 AT="10 20"
+#                                 the free spares of a type nearest a point
 #   make bumps LEVEL=chabahar_cor the top's supply bumps, for the sign-off
 #   make ir LEVEL=chabahar_cor    the top's static drop, fed at its bumps
 #   make equiv LEVEL=cor_tile     the synthesized netlist against the RTL
@@ -113,12 +116,12 @@ MODES := $(patsubst constraints/$(SDC_LEVEL).%.sdc,%,$(MODE_SDC))
 
 FLOW_COMMON := flow/open.tcl flow/asap7.tcl flow/$(LEVEL).tcl constraints/$(SDC_LEVEL).func.sdc $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: picture-eco eco-src all synth floorplan place cts route final views handoff gds picture-routed bumps power ir picture equiv clean FORCE
+.PHONY: spares spare-query picture-eco eco-src all synth floorplan place cts route final views handoff gds picture-routed bumps power ir picture equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all:
-	$(MAKE) LEVEL=cor_tile handoff gds
-	$(MAKE) LEVEL=chabahar_cor handoff gds
+	$(MAKE) LEVEL=cor_tile handoff gds spares
+	$(MAKE) LEVEL=chabahar_cor handoff gds spares
 	$(if $(ECO_LEVEL),$(MAKE) LEVEL=$(ECO_LEVEL) handoff gds)
 
 synth: $(BUILD)/synth.v $(BUILD)/constraints.done
@@ -210,7 +213,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key | $(BUILD)/synth.v $(BUILD)/const
 	$(call run,floorplan,$(PNR) flow/floorplan.tcl)
 
 $(BUILD)/place.key: $(BUILD)/floorplan.key FORCE
-	$(call key,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_check.tcl)
+	$(call key,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_check.tcl flow/spares.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.key | $(BUILD)/floorplan.odb
 	$(call run,place,$(PNR) flow/place.tcl)
@@ -347,6 +350,25 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME).v: $(BUILD)/final.v
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_%: $(BUILD)/$(HANDOFF_NAME)_%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# Spare cells of the routed level with their sets and state, and how far
+# each lag or unit's registers are from the nearest set. For a metal-only
+# change, make spare-query TYPE=NAND2x1 AT="X Y" lists the free spares of a
+# type nearest a point (um).
+SPARE_GROUPS_cor_tile := $(foreach lag,$(shell seq 0 31),--group 'lag $(lag)=^g_lag\[$(lag)\]\.') \
+    --group 'control=^(y_local|shift_local|dump_local|x_out|y_out|ctl_out)'
+SPARE_GROUPS_chabahar_cor := $(foreach unit,integration_ctrl axi_slave lta level_counters stream_pipe,--group '$(unit)=^u_$(unit)\.')
+TYPE ?= NAND2x1
+AT ?= 0 0
+
+spares: $(BUILD)/spares.tsv
+
+$(BUILD)/spares.tsv: $(BUILD)/final.def scripts/spares.py
+	@python3 scripts/spares.py list $< --out $@ $(SPARE_GROUPS_$(LEVEL)) > $(BUILD)/reports/spares.rpt; \
+	status=$$?; cat $(BUILD)/reports/spares.rpt; exit $$status
+
+spare-query: $(BUILD)/final.def
+	@python3 scripts/spares.py query $< --type $(TYPE) --at $(AT)
 
 # GDS of the routed level: its DEF over the kit's cell layouts and the
 # hardened blocks' own GDS; the SRAMs have none and stay black boxes
@@ -663,9 +685,9 @@ ECO_CHECKS := $(if $(ECO_LEVEL),check-eco-start check-eco-frozen check-slvt chec
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
 	@echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown), flags '$(SIGNOFF_FLAGS)'" | tee -a $(SIGNOFF_LOGS)/summary
-	$(call signoff_step,tile_handoff,$(MAKE) handoff gds LEVEL=cor_tile)
+	$(call signoff_step,tile_handoff,$(MAKE) handoff gds spares LEVEL=cor_tile)
 	$(call signoff_step,tile_signoff,signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile)
-	$(call signoff_step,top_handoff,$(MAKE) handoff gds LEVEL=chabahar_cor)
+	$(call signoff_step,top_handoff,$(MAKE) handoff gds spares LEVEL=chabahar_cor)
 	$(if $(ECO_LEVEL),$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL)))
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)

@@ -251,12 +251,16 @@ foreach {port_net branch} [list $clock_net $strip_net $axi_net $axi_strip_net] {
     foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
         if {[lsearch -exact $trunk_cells $inst] >= 0} continue
+        # a spare flop is kept from edits, and moves with the rest
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         if {[drives_sram $inst]} {
             lappend sram_clocks $iterm
         } else {
             $iterm connect $branch
         }
+        $inst setDoNotTouch $kept
     }
 }
 if {[llength $sram_clocks] != 4} {

@@ -113,6 +113,28 @@ set SCAN_SEGMENTS {
     {scan_in[7] scan_out[7] north axi_clk}
 }
 
+# spare cells: 24 sets of 18, about 2% of the top's own cells, each spare
+# with a tie cell, and no AOI21 or OAI21 (see the tile's). The strip's 20
+# sets hold 1.5 times ECO 1's logic cells, 1.1 times its timing cells and
+# 2.4 times its flops.
+set SPARE_STRIP_SETS 20
+set SPARE_SPINE_SETS 4
+set SPARE_SET {
+    {DFFHQNx1_ASAP7_75t_R 2}
+    {NAND2x1_ASAP7_75t_R 2}
+    {NOR2x1_ASAP7_75t_R 2}
+    {AOI22x1_ASAP7_75t_R 2}
+    {OAI22x1_ASAP7_75t_R 2}
+    {AO22x1_ASAP7_75t_R 1}
+    {INVx1_ASAP7_75t_R 3}
+    {BUFx2_ASAP7_75t_R 3}
+    {BUFx4_ASAP7_75t_R 1}
+}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
+set SPARE_CLOCK_PORT clk
+# how far from its target a set's cell may stand, um
+set SPARE_REACH 5
+
 # clock tree
 # A trunk of our own through the clock sites feeds the tiles, and the tree
 # builder makes the strip's trees on its branches. Everything on the

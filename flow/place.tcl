@@ -19,6 +19,11 @@ if {[info exists GLOBAL_PLACED_TCL]} {
     source flow/scan_stitch.tcl
 }
 
+# spare cells, after the chains are stitched and before repair
+if {[info exists SPARE_SET]} {
+    source flow/spares.tcl
+}
+
 # A buffer at every port. buffer_ports passes over scan_en, which case
 # analysis holds, so it gets one of its own; insert_buffer needs both names.
 buffer_ports

@@ -316,10 +316,19 @@ proc check_scan {synchronizers} {
         }
     }
 
+    # Spare flops are plain flops by design and stay off the chains.
     set unchained 0
+    set spares 0
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
         if {![flop $master]} continue
+        if {[string match spare_* [$inst getName]]} {
+            if {[string match $::SCAN_FLOP_CELLS [$master getName]]} {
+                miss "spare flop [$inst getName] is a scan flop"
+            }
+            incr spares
+            continue
+        }
         if {![string match $::SCAN_FLOP_CELLS [$master getName]]} {
             if {![dict exists $synchronizers [$inst getName]]} {
                 miss "flop [$inst getName] ([$master getName]) is not a scan flop"
@@ -331,6 +340,8 @@ proc check_scan {synchronizers} {
     if {$unchained} {
         miss "$unchained scan flops are on no chain"
     }
+    puts "spare flops    $spares, off the chains"
+
     return $chains
 }
 

@@ -191,6 +191,14 @@ def main():
             misses.append(f"chain {chain}: {length} stages, planned {TILE_CHAIN}")
         elif checked < CHECKED:
             misses.append(f"chain {chain}: only {checked} bits checked")
+    # Spare flops stay out of the chains: they are plain flops, without a
+    # scan input, so that no chain can pass through them.
+    for label, netlist in (("top", args.top_netlist), ("tile", args.tile_netlist)):
+        spare_flops = re.findall(r"^\s*(\w*DFF\w*|SDF\w*)\s+\\?(spare_\S+)", netlist.read_text(), re.M)
+        scan_spares = [name for master, name in spare_flops if master.startswith("SDF")]
+        print(f"  {label}: {len(spare_flops)} spare flops, outside the chains")
+        if scan_spares:
+            misses.append(f"{label}: spare flops with a scan input: {', '.join(scan_spares[:5])}")
     top_chains = [lengths.get(chain, 0) for chain in range(CHAINS) if chain not in TILE_CHAINS]
     if sum(top_chains) != top_flops:
         misses.append(f"the top's chains hold {sum(top_chains)} stages, the top has {top_flops} scan flops")
