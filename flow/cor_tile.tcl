@@ -40,6 +40,24 @@ set SCAN_SEGMENTS {
     {scan_in[1] scan_out[1] south}
 }
 
+# spare cells: nine sets of 11, about 1% of the tile's cells, each spare
+# with a tie cell. AOI21 and OAI21 are left out: with all their inputs on
+# one net, the router laid rings of wire around their nested input pins.
+set SPARE_SET {
+    {DFFHQNx1_ASAP7_75t_R 1}
+    {NAND2x1_ASAP7_75t_R 2}
+    {NOR2x1_ASAP7_75t_R 2}
+    {AOI22x1_ASAP7_75t_R 1}
+    {OAI22x1_ASAP7_75t_R 1}
+    {AO22x1_ASAP7_75t_R 1}
+    {INVx1_ASAP7_75t_R 2}
+    {BUFx2_ASAP7_75t_R 1}
+}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
+set SPARE_CLOCK_PORT clk
+# how far from its target a set's cell may stand, um
+set SPARE_REACH 5
+
 # clock tree
 # Clock buffers are RVT, like nearly all of the flops. The skew bound keeps
 # the registers on port paths near the mean arrival, which the port budgets
@@ -50,7 +68,13 @@ set CLOCK_MAX_SKEW 30
 # gated nets of at most this many flops keep no root buffer
 set CLOCK_TREE_TCL flow/cor_tile.clock.tcl
 set GATED_NET_MAX_FLOPS 16
-set HOLD_MARGIN 5
+# A gate without its root buffer drives its flops itself. As ICGx1 it
+# gave them 59.7 ps of clock slew at TT, against the kit's 60.
+set BARE_GATE_CELL ICGx2_ASAP7_75t_R
+# Hold is repaired to 8 ps. With the spares and the stronger gates, 5 ps
+# left the scan inputs of the shadow registers at +7.0 ps at FF in
+# sign-off, below the goal of +7.5.
+set HOLD_MARGIN 8
 
 # route
 # Detailed routing starts only from global routes whose worst slacks are
