@@ -640,8 +640,9 @@ check-gates:
 
 # Sign-off of every level from a clean checkout: the tile, the top and any
 # ECO's top to their GDS and hand-off views, the sign-off command on the
-# tile, the project's own checks across the levels on each top, and the
-# sign-off command on each top. Every step runs, each PASS or
+# tile (in the background from the tile's hand-off on), the project's own
+# checks across the levels on each top, and the sign-off command on each
+# top. Every step runs, each PASS or
 # FAIL with its log in build/signoff/steps, and the target fails if any
 # step failed. SIGNOFF_FLAGS goes to every sign-off run (--record after a
 # change that moves the figures, --release for a release).
@@ -658,6 +659,25 @@ define signoff_step
 	echo "$$result $(1) ($$(( $$(date +%s) - start )) s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
 	if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/    /'; fi
 
+endef
+
+# The tile's sign-off runs beside the top's hand-off and the checks across
+# the levels, which need only the tile's hand-off; its exit status goes to
+# a file that the last step waits for.
+define tile_signoff_start
+	@rm -f $(SIGNOFF_LOGS)/tile_signoff.status; \
+	( start=$$(date +%s); \
+	  signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile > $(SIGNOFF_LOGS)/tile_signoff.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/tile_signoff.status ) &
+endef
+
+define tile_signoff_wait
+	@while [ ! -s $(SIGNOFF_LOGS)/tile_signoff.status ]; do sleep 20; done; \
+	read status seconds < $(SIGNOFF_LOGS)/tile_signoff.status; \
+	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/tile_signoff.log | tail -1); \
+	echo "$$result tile_signoff ($$seconds s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
+	if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/tile_signoff.log | sed 's/^/    /'; fi
 endef
 
 # The sign-off runs of the top and of an ECO's top, side by side, each with
@@ -686,7 +706,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
 	@echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown), flags '$(SIGNOFF_FLAGS)'" | tee -a $(SIGNOFF_LOGS)/summary
 	$(call signoff_step,tile_handoff,$(MAKE) handoff gds spares LEVEL=cor_tile)
-	$(call signoff_step,tile_signoff,signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile)
+	$(tile_signoff_start)
 	$(call signoff_step,top_handoff,$(MAKE) handoff gds spares LEVEL=chabahar_cor)
 	$(if $(ECO_LEVEL),$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL)))
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
@@ -694,6 +714,7 @@ signoff:
 	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
 	$(foreach check,$(ECO_CHECKS),$(call signoff_step,eco_$(check),$(MAKE) $(check) FLAT_TOP=$(ECO_LEVEL)))
 	$(signoff_tops)
+	$(tile_signoff_wait)
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOGS)/summary; test $$failed -eq 0
 
