@@ -1,7 +1,8 @@
 # chabahar_cor spare sets: SPARE_STRIP_SETS through the south strip and
 # the band over the notch, where the integration control, the AXI slave,
 # the receivers and LTA and the level counters stand, and SPARE_SPINE_SETS
-# up the west spine beside the X pipe.
+# up the west spine beside the X pipe. Those of SPARE_UNIT_SETS stand at
+# their units, the rest where the strip's logic is.
 
 set array {}
 foreach inst [$block getInsts] {
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
     }
 }
 set cells [lsort -real -index 0 $cells]
-set clusters $SPARE_STRIP_SETS
+set clusters [expr {$SPARE_STRIP_SETS - [tcl::mathop::+ {*}[lmap item $SPARE_UNIT_SETS {lindex $item 1}]]}]
 set centres {}
 for {set slice 0} {$slice < $clusters} {incr slice} {
     lappend centres [lindex $cells [expr {int(($slice + 0.5) * [llength $cells] / $clusters)}]]
@@ -83,20 +84,46 @@ for {set round 0} {$round < 20} {incr round} {
         expr {$count ? [list [expr {$sx / $count}] [expr {$sy / $count}]] : $centre}
     }]
 }
-set spare_targets {}
-set used {}
-set index 0
-foreach centre [lsort -real -index 0 $centres] {
+# the strip point nearest a point that no set has yet
+proc free_point {point} {
+    global strip used
     set best {}
-    foreach point $strip {
-        if {[lsearch -exact $used $point] >= 0} continue
-        set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+    foreach candidate $strip {
+        if {[dict exists $used $candidate]} continue
+        set distance [expr {abs([lindex $candidate 0] - [lindex $point 0]) + abs([lindex $candidate 1] - [lindex $point 1])}]
         if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $point]
+            set best [list $distance $candidate]
         }
     }
-    lappend used [lindex $best 1]
-    lappend spare_targets [list strip$index {*}[lindex $best 1]]
+    dict set used [lindex $best 1] 1
+    lindex $best 1
+}
+
+# Sets beside the units whose late changes are likeliest, at the centre of
+# each unit's registers, their flops on the unit's clock
+set spare_targets {}
+set used {}
+foreach item $SPARE_UNIT_SETS {
+    lassign $item unit count clock_port
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match u_${unit}.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend registers [$inst getLocation]
+        }
+    }
+    if {![llength $registers]} {
+        stop "spare cells: no registers of u_$unit"
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $registers {lindex $point 0}]] / double([llength $registers]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $registers {lindex $point 1}]] / double([llength $registers]) / $dbu}]
+    for {set copy 0} {$copy < $count} {incr copy} {
+        lappend spare_targets [list ${unit}$copy {*}[free_point [list $x $y]] $clock_port]
+    }
+}
+
+set index 0
+foreach centre [lsort -real -index 0 $centres] {
+    lappend spare_targets [list strip$index {*}[free_point $centre]]
     incr index
 }
 
@@ -107,5 +134,5 @@ for {set level 0} {$level < $SPARE_SPINE_SETS} {incr level} {
     lappend spare_targets [list spine$level {*}$row]
 }
 foreach target $spare_targets {
-    puts [format "spare set %s at %.2f %.2f" {*}$target]
+    puts [format "spare set %s at %.2f %.2f %s" {*}[lrange $target 0 2] [lindex $target 3]]
 }

@@ -113,18 +113,25 @@ set SCAN_SEGMENTS {
     {scan_in[7] scan_out[7] north axi_clk}
 }
 
-# spare cells: 24 sets of 18, about 2% of the top's own cells, each spare
-# with a tie cell, and no AOI21 or OAI21 (see the tile's). The strip's 20
-# sets hold 1.5 times ECO 1's logic cells, 1.1 times its timing cells and
-# 2.4 times its flops.
-set SPARE_STRIP_SETS 20
+# spare cells: 34 sets of 21, 3.5% of the top's own cells, each spare with
+# its tie cells, and no AOI21 or OAI21 (see the tile's). The strip's 30
+# sets hold 450 gates, 120 buffers and 60 flops. A trial mapping of the
+# strip's own control logic onto these gates took 1.7 to 2.3 of them a
+# cell, so ECO 1's 163 cells would take 280 to 380, and its 17 flops up
+# to 34 more (review R6-1). Two sets stand at the AXI slave with their
+# flops on axi_clk, and two at the integration control.
+set SPARE_STRIP_SETS 30
+set SPARE_UNIT_SETS {
+    {axi_slave 2 axi_clk}
+    {integration_ctrl 2 clk}
+}
 set SPARE_SPINE_SETS 4
 set SPARE_SET {
     {DFFHQNx1_ASAP7_75t_R 2}
-    {NAND2x1_ASAP7_75t_R 2}
-    {NOR2x1_ASAP7_75t_R 2}
+    {NAND2x1_ASAP7_75t_R 3}
+    {NOR2x1_ASAP7_75t_R 3}
     {AOI22x1_ASAP7_75t_R 2}
-    {OAI22x1_ASAP7_75t_R 2}
+    {OAI22x1_ASAP7_75t_R 3}
     {AO22x1_ASAP7_75t_R 1}
     {INVx1_ASAP7_75t_R 3}
     {BUFx2_ASAP7_75t_R 3}

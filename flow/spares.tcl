@@ -1,7 +1,8 @@
 # Spare cells for a later metal-only change
 #
 # Each set of SPARE_SET cells goes to one of the level's targets (the list
-# spare_targets from flow/LEVEL.spares.tcl, name and point in um). The
+# spare_targets from flow/LEVEL.spares.tcl: name, point in um and, where it
+# is not SPARE_CLOCK_PORT, the clock port of its flops). The
 # cells stand on free sites next to each other, clear of fixed cells and
 # of the clock sites, and are fixed there, so that the legalizer moves the
 # placed logic around them. Every spare has TIELO cells of its own beside
@@ -94,14 +95,21 @@ proc spare_cell {master name x y near taken_name reach} {
 # inputs tied low, clocks on the clock tree
 set tie_master [[ord::get_db] findMaster $SPARE_TIE_CELL]
 set tie_short [regsub {_ASAP7_75t_[A-Z]+$} $SPARE_TIE_CELL {}]
-set clock_net [[$block findBTerm $SPARE_CLOCK_PORT] getNet]
-if {$tie_master eq "NULL" || $clock_net eq "NULL"} {
-    stop "spare cells: no $SPARE_TIE_CELL or no net on $SPARE_CLOCK_PORT"
+if {$tie_master eq "NULL"} {
+    stop "spare cells: no $SPARE_TIE_CELL"
 }
 set reach [expr {round($SPARE_REACH * $dbu)}]
 set spare_count 0
 foreach target $spare_targets {
-    lassign $target set_name x_um y_um
+    lassign $target set_name x_um y_um clock_port
+    if {$clock_port eq ""} {
+        set clock_port $SPARE_CLOCK_PORT
+    }
+    set clock_bterm [$block findBTerm $clock_port]
+    if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
+        stop "spare cells: no net on $clock_port"
+    }
+    set clock_net [$clock_bterm getNet]
     set x [expr {round($x_um * $dbu)}]
     set y [expr {round($y_um * $dbu)}]
     set near {}

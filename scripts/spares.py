@@ -11,7 +11,6 @@
 A spare is free while every input is still on the nets of its own tie
 cells and no output drives a net."""
 import argparse
-import math
 import re
 import sys
 from collections import defaultdict
@@ -112,10 +111,10 @@ def command_list(args):
             fail(f"group {label}: no cell matches {pattern}")
         gx = sum(p[0] for p in members) / len(members)
         gy = sum(p[1] for p in members) / len(members)
-        nearest = min(sets.items(), key=lambda item: math.hypot(item[1][0] - gx, item[1][1] - gy))
-        distance = math.hypot(nearest[1][0] - gx, nearest[1][1] - gy)
+        nearest = min(sets.items(), key=lambda item: abs(item[1][0] - gx) + abs(item[1][1] - gy))
+        distance = abs(nearest[1][0] - gx) + abs(nearest[1][1] - gy)
         print(f"  {label}: {len(members)} cells centred at {gx:.1f} {gy:.1f} um, "
-              f"nearest set {nearest[0]} {distance:.1f} um away")
+              f"nearest set {nearest[0]} {distance:.1f} um of wire away")
 
 
 def command_query(args):
