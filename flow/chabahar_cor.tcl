@@ -188,6 +188,12 @@ set ECO_SETUP_MARGIN 0
 # +6.6 ps of hold at FF (a scan hop in the level counters), less than 1.0's
 # +7.5 ps.
 set ECO_HOLD_MARGIN [expr {$::env(OUTLINE) eq "1.0" ? $HOLD_MARGIN : 6}]
+# Scan inputs that repair leaves below this hold slack, in ps, get delay
+# buffers of their own. With the spares in 1.4, repair left a scan hop in
+# the level counters at -0.4 ps, and sign-off read +6.7 ps at FF; with a
+# floor of 2 ps it read +8.8 ps.
+set ECO_SCAN_HOLD_FLOOR 4
+set ECO_SCAN_HOLD_CELL BUFx2_ASAP7_75t_R
 # scan_en is held constant in both modes, so the timer leaves its tree's
 # slews unjudged; sign-off found 13 pins of it over the limit at SS
 set ECO_FREE_CASES {scan_en 0}

@@ -48,6 +48,27 @@ if {$setup < $ECO_SETUP_MARGIN || $hold < 0 || [llength $free_cases]} {
     }
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin [expr {[info exists ECO_HOLD_MARGIN] ? $ECO_HOLD_MARGIN : $HOLD_MARGIN}]
+
+    # Repair can leave a few scan inputs short of hold (RSZ-0064) where
+    # the flop's output also feeds a path with little setup to spare. Each
+    # such scan input gets a delay buffer of its own beside it, and a second
+    # if one is not enough.
+    if {[info exists ECO_SCAN_HOLD_FLOOR]} {
+        set delayed 0
+        for {set pass 0} {$pass < 2} {incr pass} {
+            foreach pin [get_pins -quiet */SI] {
+                if {[get_property $pin slack_min] >= $ECO_SCAN_HOLD_FLOOR} continue
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                set name scan_hold_$delayed
+                insert_buffer -load_pins $pin -buffer_cell $ECO_SCAN_HOLD_CELL -buffer_name $name -net_name ${name}_net \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                incr delayed
+            }
+            estimate_parasitics -global_routing
+        }
+        puts "ECO: $delayed delay buffers on scan inputs short of $ECO_SCAN_HOLD_FLOOR ps of hold"
+    }
     detailed_placement
     check_placement -verbose
 
