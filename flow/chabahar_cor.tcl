@@ -182,6 +182,15 @@ foreach vt $VT_LIST {
     }
 }
 
+# views
+# The reset selects' test_mode side (A2, the raw reset) is held off in the
+# functional mode and carries no path there.
+set VIEW_HELD_ARCS {
+    {u_axi_reset.u_select A2->Y}
+    {u_core_reset.u_select A2->Y}
+    {u_core_reset_axi.u_select A2->Y}
+}
+
 # final
 set ECO_SETUP_MARGIN 0
 # Hold that the ECO keeps in hand, in ps. 1.1's first routed top signed off

@@ -91,6 +91,12 @@ foreach line [split $disabled_edges \n] {
     }
 }
 puts "views: arcs held off by constants, now disabled: [expr {[llength $held] ? [join $held {, }] : "none"}]"
+# A new arc of this kind may carry a real path in another mode, so each is
+# read and listed in the level's settings before it is taken.
+set expected [expr {[info exists VIEW_HELD_ARCS] ? $VIEW_HELD_ARCS : {}}]
+if {[lsort $held] ne [lsort $expected]} {
+    stop "arcs held off by constants are [lsort $held], the settings list [lsort $expected]"
+}
 
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
     $BUILD_DIR/${DESIGN_NAME}_$role.lib
