@@ -103,6 +103,12 @@ def chain_onto_synchronizer(text):
     return text[:stage.end()] + pin + text[stage.end():]
 
 
+def scan_spare(text):
+    """Makes the first spare flop a scan flop."""
+    match = re.search(r"^    - (spare_\S+) DFFHQNx1_ASAP7_75t_R ", text, re.M)
+    return text[:match.start()] + f"    - {match.group(1)} SDFHx1_ASAP7_75t_R " + text[match.end():], match.group(1)
+
+
 def main():
     WORK.mkdir(parents=True, exist_ok=True)
     tile = pathlib.Path("build/cor_tile/place.def").read_text()
@@ -112,6 +118,7 @@ def main():
     strayed, cell = cell_into_channel(top)
     opened, flop = open_scan_input(tile)
     misled = chain_onto_synchronizer(top)
+    scanned, spare = scan_spare(tile)
     cases = [
         ("pin_moved", "cor_tile", move_pin_across(tile, "x_in[0]"),
          re.escape("MISS: pin x_in[0] is on the east edge, planned on the west edge")),
@@ -125,6 +132,8 @@ def main():
          re.escape("MISS: chain scan_in[7] ends on the first stage of a reset synchronizer, u_axi_reset.stage_1")),
         ("cell_in_channel", "chabahar_cor", strayed,
          re.escape("MISS: cells in the channels outside the clock sites: 1, first ") + ".*" + re.escape(cell)),
+        ("spare_scan_flop", "cor_tile", scanned,
+         re.escape(f"MISS: spare flop {spare} is a scan flop")),
         ("strap_in_pin_field", "chabahar_cor", strap_into_pin_field(top),
          re.escape("MISS: M5 supply straps across the tiles' pin fields: 1, first VDD at x ") + r".*\(column 1\)"),
     ]

@@ -191,7 +191,7 @@ def open_scan_input(text):
 
 
 # scan: one top flop's scan input tied low, the same in the tile, a top
-# netlist cut short
+# netlist cut short, a top spare flop made a scan flop
 def scan_cases():
     top = latest(TOP, ["final", "route", "cts", "place"], ".v")
     tile = latest(TILE, ["final", "route", "cts", "place"], ".v")
@@ -208,6 +208,9 @@ def scan_cases():
          r"MISS: chain [0-3]: "),
         ("netlist_cut", command("netlist_cut", damage("top.cut.v", top_text[:len(top_text) // 2] + "\nendmodule\n")),
          r"FAIL check-scan: the simulation ended with status [1-9]"),
+        ("spare_scan_flop", command("spare_scan_flop", damage("top.spare_scan.v", substitute(
+            top_text, r"^(\s*)DFFHQNx1_ASAP7_75t_R(\s+spare_)", r"\1SDFHx1_ASAP7_75t_R\2"))),
+         r"MISS: top: spare flops with a scan input: spare_"),
     ]
 
 
