@@ -709,3 +709,141 @@ capture every enable comes from scan flops; an SRAM read, write and
 back-to-back access see exactly the enable the macro samples; no enable
 path can be shown to fail at 941 ps; the drop can only fall. Its total,
 about 96 mW against the 101.8 mW goal, leaves room for its low findings.
+
+Review of the spare cells, clock slew and timing models (release 1.4)
+----------------------------------------------------------------------
+
+The plan's "Spare cells", "Clocking" and "Resets and test", the model step
+(``flow/views.tcl``) and the trace of the slow model's minimum period
+were given with the requirements and the specification alone to a
+reviewer who had not seen the RTL or the benches. The reviewer worked the
+cases below on the first candidate layouts of 1.4 (20 strip sets of 18
+spares at the top), with queries of their DEFs and spare lists, and a
+trial mapping of the strip's own control logic onto the spare gate types.
+The top's drop was not yet run then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - case
+     - outcome
+     - resolution
+     - covered by
+   * - R6-1
+     - ECO 1 rebuilt from the spares alone. The strip's own control logic
+       (about 1,900 cells) took 3,240 gates of the six spare types, 1.7
+       to 2.3 a cell, so ECO 1's 163 cells take 280 to 380 gates and its
+       flops up to 34 more. The strip held 240.
+     - high; flow and plan changed
+     - The strip takes 30 sets of 21 spares, 450 gates with more NAND2,
+       NOR2 and OAI22, and the plan sizes them from the mapping.
+     - ``make spares`` (counts by type and set); the sets' placement in
+       the place stage's log
+   * - R6-2
+     - Every spare flop at the top was on ``core_clk``, while ECO 1 added
+       an ``axi_clk`` register.
+     - high; flow changed
+     - Two sets stand at the AXI slave with their four flops on
+       ``axi_clk``.
+     - ``make spares``; sign-off ``clocks`` (every clock pin on a tree)
+   * - R6-3
+     - Reach: from the integration control the 163rd nearest gate was
+       82 um of wire away and the last strip gate 139 um, about 250 ps
+       out and back at SS, and the read paths to ``s_axi_rdata`` have
+       little setup in the router's timing.
+     - medium; flow changed, open for a change near the read mux
+     - Sets stand at the AXI slave's and the integration control's
+       registers, and 30 sets halve the strip's spacing. A change on the
+       read mux must keep its logic beside it and be timed at SS.
+     - the metal-only ECO's own sign-off (not run in 1.4)
+   * - R6-4
+     - The plan said that the kit's flops have no reset, but the kit has
+       a non-scan flop with asynchronous set and reset.
+     - low; text fixed
+     - The plan says that the scan flops have none, and what a used
+       spare flop takes for its reset.
+     - plan
+   * - R6-5
+     - A used spare flop is not scanned, and the loss was not stated.
+     - low; text fixed
+     - The plan states it (17 flops for an ECO of ECO 1's size, beside
+       4,384 scan flops).
+     - ``make check-scan`` lists the spare flops off the chains
+   * - R6-6
+     - The tile's core is at 85.2% after routing, while the plan still
+       gave 1.3's 82.6%, and the bound holds after placement only.
+     - low; text fixed
+     - The plan gives both figures and the growth after placement.
+     - ``make check-floorplan``; tile sign-off ``placement``
+   * - R6-7
+     - A model's minimum_period covers paths within one clock only. The
+       top's tightest path in the router's timing runs from core_clk to
+       axi_clk (level counters to ``s_axi_rdata``) and is in neither
+       figure.
+     - medium; noted
+     - The integration notes state that the figures cover each clock's
+       own paths, and give the crossing paths' slack from sign-off.
+     - ``make check-handoff``; doc/integration.rst
+   * - R6-8
+     - The figures quoted to the review were older than the candidate
+       build's, and the models come from the router's timing, which is
+       more pessimistic than sign-off's (about 754 ps for the top's
+       core_clk paths in a plain timing at SS).
+     - low; text fixed
+     - The runs record and the integration notes take the figures from
+       the release build and say which timer makes the models. The
+       fast top figure is set by the SRAM read, an estimate.
+     - ``make check-handoff`` at the release commit
+   * - R6-9
+     - The model step disables every arc that a constant holds off
+       through a side input, anywhere in the level, so a later gate of
+       that kind would be dropped without notice. The models are for
+       the functional mode only.
+     - low; flow changed
+     - The step stops when the arcs differ from those listed in the
+       level's settings (``VIEW_HELD_ARCS``, the top's three reset
+       selects). The integration notes say the models are functional.
+     - the views stage
+   * - R6-10
+     - The 60 ps in the clock budget is sign-off's bar at TT, not the
+       kit's limit (320 ps in its Liberty), and the 54 ps target named
+       no corner.
+     - low; text fixed
+     - The budget table names sign-off's bar and TT for both figures.
+     - sign-off ``clocks``
+   * - R6-11
+     - The tile's reach was a straight-line distance, while the spare
+       query measures wire length.
+     - low; text and report fixed
+     - The plan and ``make spares`` give wire lengths (14.7 um at most
+       to a set's centre).
+     - ``make spares``
+   * - R6-12
+     - "Every register but the synchronizer flops is a scan flop" left
+       out the spare flops.
+     - low; text fixed
+     - "Every functional register".
+     - plan
+   * - R6-13
+     - The top's drop had not been run with the spares. The spares and
+       ties draw about 60 uW, so no change is expected.
+     - low
+     - The release run's ``ir`` gives it.
+     - top sign-off ``ir``
+
+Found sound by the same review: every spare flop is on an ungated leaf,
+and at FF its clock arrives within 33 ps (top) and 24 ps (tile) of the
+earliest register within 20 um, so a path through one gate holds; no tie
+net is shared between spares, every spare input is tied, and cutting one
+spare's ties touches no other; an unused spare's outputs sit at a fixed
+level; the local density around the tile's sets (93 to 99%) matches the
+rest of its core (median 91%), the tightest global route cell next to a
+set (59%) has no overflow, and the tile routes without a violation; the
+tile's drop is 0.21% on VDD and 0.25% on VSS, its worst spare sees 0.8 mV
+against 1.5 to 1.75 mV at the tile's worst cells, and the tile's spares
+draw 11 uW; the set tables add up; the gated flops' clock pin slew with
+``ICGx2`` is 33.3 ps at TT and 51.3 ps at SS; insertion is 452 ps at SS
+against 595 ps and skew 41 ps (62 ps with the SRAM clock pins) against
+100 ps.

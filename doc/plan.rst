@@ -320,8 +320,19 @@ insertion delay, core_clk, port to       595 ps
 any register
 insertion delay, axi_clk                 714 ps
 skew across the hierarchy                100 ps
-clock pin slew (kit limit)               60 ps
+clock pin slew at TT (sign-off's bar)    60 ps
+clock pin slew at TT, built to (1.4)     54 ps
 =======================================  ==========
+
+From release 1.4 the trees are built to a clock pin slew of 54 ps at TT,
+which keeps 10% of sign-off's bar of 60 ps for ASAP7 at every register
+(the kit's Liberty limit is 320 ps). In 1.3 the tile's worst
+clock pin had 59.7 ps at TT: the 64 high-sum gates lost their root
+buffers for power, and an ``ICGx1`` then drove its flops straight. Those
+gates are now ``ICGx2`` (``BARE_GATE_CELL``), which gives the flops about
+33 ps at TT and 50 ps at SS. The gated flops' clock comes a few
+picoseconds earlier with the stronger gate, which costs the paths into
+the high sums some setup.
 
 The insertion limits match the filter bank's launch, because the sample
 budgets count from the mean clock arrival at our registers.
@@ -546,8 +557,10 @@ only then does the core's reset register (``core_reset``) put the core in
 reset. The core leaves reset on its own synchronizer. ``test_mode``
 bypasses the synchronizers.
 
-Every register but the synchronizer flops is a scan flop (the flow keeps
-them out by name, SCAN_SKIP). The flops are
+Every functional register but the synchronizer flops is a scan flop (the
+flow keeps them out by name, SCAN_SKIP). The spare flops are plain flops
+and stay off the chains (see "Spare cells"), which ``make check-scan``
+and the floorplan check on the routed levels report. The flops are
 swapped for scan flops after the floorplan and stitched by location after
 the first global placement.
 
@@ -566,6 +579,98 @@ holds 139.
 The top joins segment 0 of row 3 to segment 1 of row 3 in the row above
 the array. No chain mixes the clocks or ends on a synchronizer's first
 stage.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.4, so that a change after
+tape-out can be made in the metal layers alone. A spare set is a group of
+gates, buffers and flops placed next to each other. The flow adds the sets
+after global placement and the scan stitching, and before repair and the
+clock tree (``flow/spares.tcl``), in free sites that it finds by query
+near each set's target, and fixes them there. The legalizer then moves
+the placed logic around them.
+
+Every spare has its own ``TIELOx1`` cells beside it, which hold its inputs
+low, and its outputs are left open. An input whose name ends in 2 takes a
+second tie cell, because those pins wrap around their partner (``A1``
+inside ``A2`` on an ``AOI22``) and the router laid rings of wire around
+them when both were on one net. For the same reason the sets hold no
+``AOI21`` or ``OAI21``, whose three inputs nest. With tie cells of its
+own, a spare is taken into use by cutting its short tie nets at its pins,
+and no other spare is touched. A spare NAND2 or NOR2 used as an inverter
+should have its inputs joined away from the pins, or the ring comes back,
+and a logic 1 takes a spare inverter. The spares and their tie nets are
+``dont_touch``, so repair, resizing and buffer removal leave them alone,
+and the fill goes around them like any placed cell.
+
+A spare flop's clock pin is on a clock from the start, so the tree builder
+gives it a leaf like any other register. It is then timed, its clock is
+balanced with the rest, and a metal-only change wires only its data and
+output. The alternative, a clock pin tied off, would have left the flop
+unclocked for sign-off and would need a new leaf in the tree at the
+change. The flops are plain ``DFFHQNx1`` cells without a scan input, so
+scan stitching, which takes ``SDFH`` cells only, leaves them out of the
+chains. A flop taken into use is therefore not scanned, like the
+synchronizer flops: an ECO with ECO 1's 17 flops would leave those 17
+off the chains, beside the top's 4,384 scan flops. The design resets synchronously (the
+kit's scan flops have no reset), so a used flop takes its reset from a
+spare gate on its data input, and often an inverter, since it has only
+``QN``. Its hold is the concern of the change that uses it: its clock
+comes from a leaf near the set, and at FF the spare flops' clocks arrive
+within 33 ps (top) and 24 ps (tile) of the earliest register within
+20 um (review R6, found sound), so a path through one gate holds, and a
+direct link from flop to flop must be timed at FF.
+
+=================  ==========================  ==========================
+cell               top set (34 sets)           tile set (9 sets)
+=================  ==========================  ==========================
+``DFFHQNx1``       2                           1
+``NAND2x1``        3                           2
+``NOR2x1``         3                           2
+``AOI22x1``        2                           1
+``OAI22x1``        3                           1
+``AO22x1`` (mux)   1                           1
+``INVx1``          3                           2
+``BUFx2``          3                           1
+``BUFx4``          1                           0
+spares a set       21                          11
+tie cells a set    27                          14
+=================  ==========================  ==========================
+
+The kit has no mux cell, so ``AO22`` with a spare inverter on its select
+serves as one.
+
+At the top, ECO 1 is the measure: its 163 copied logic cells, 17 flops
+and 74 timing cells all landed in the strip. Counting cells is not
+enough, since those cells are mostly complex ones (``AO32``, ``OA211``
+and the like). A trial mapping of the strip's own control logic onto the
+six spare gate types took 1.7 to 2.3 gates a cell (review R6-1), so ECO
+1's logic would take 280 to 380 gates, and its 17 flops up to 34 more for
+their reset and inverted output. The strip and the band over the notch
+therefore take 30 sets, with 450 gates, 120 buffers and 60 flops: 1.2
+times the larger estimate, 1.6 times ECO 1's timing cells and 3.5 times
+its flops. Two sets stand at the centre of the AXI slave's registers with
+their flops on ``axi_clk`` (ECO 1 added one ``axi_clk`` register), two at
+the integration control's, and the other 26 where the strip's logic is,
+at the centres of 26 clusters of its placed cells (k-means), each moved
+to the nearest free row point. Four more sets go up the west spine beside
+the X pipe. The 714 spares are 3.5% of the top's 20,636 own cells in
+release 1.3, above the 2% we started from, because of the mapping.
+
+The tile is one design placed 16 times, so its sets cover its whole core
+rather than one unit: a grid of three by three over the 44 um core, 14.7
+um apart, puts every point of the core within 14.7 um of wire of a set's
+centre. The tile has 10,334 cells in release 1.3, so 1% is 103, and the
+nine sets hold 99 spares. The spares and their ties take 16.5 um2 (0.8%
+of the core). The floorplan check bounds the tile's core at 85% after
+placement, where it stands at 81.4%. After routing it is at 85.2%
+(1.3: 82.6%), since repair and the hold buffers grow after placement.
+
+``make spares`` lists every spare of a routed level with its set, place
+and state, and the wire distance from each lag, the tile's control
+registers and each top unit to the nearest set. ``make spare-query``
+lists the free spares of a type nearest a point.
 
 ECO 1: dropped integrations and the overrun interrupt
 ----------------------------------------------------
