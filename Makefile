@@ -437,6 +437,8 @@ check-markers-selftest:
 
 # CI: the steps in order, each PASS or FAIL with its time and its log in
 # build/ci, then the count. A failed step does not stop the later ones.
+# The top's function step leaves out the long level count bench, which
+# make signoff runs (signoff/chabahar_cor.benches-short.toml).
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 # the tile's coverage runs its extra bench too (the shadow clock count)
 CI_TILE_ONLY ?= design,bench,coverage
@@ -455,7 +457,7 @@ endef
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/summary
-	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/chabahar_cor.function)
+	$(call ci_step,top_signoff_function,signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) -D benches=short --only $(CI_SIGNOFF_ONLY) -j $(CI_JOBS) --out build/signoff/chabahar_cor.function)
 	$(call ci_step,tile_signoff_function,signoff run signoff/cor_tile.toml --only $(CI_TILE_ONLY) -j $(CI_JOBS) --out build/signoff/cor_tile.function)
 	$(call ci_step,tile_place,$(MAKE) place LEVEL=cor_tile)
 	$(call ci_step,tile_equiv_place,$(MAKE) equiv-place LEVEL=cor_tile)

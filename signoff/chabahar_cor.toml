@@ -1,6 +1,7 @@
 # chabahar_cor: the correlator core with its 16 tiles and four SRAMs
-# The supply feed points follow the outline (make bump-sources).
-include = ["signoff/chabahar_cor.limits.toml", "signoff/chabahar_cor.bumps-$outline.toml"]
+# The supply feed points follow the outline (make bump-sources), and the
+# extra benches the run (signoff/chabahar_cor.benches-*.toml).
+include = ["signoff/chabahar_cor.limits.toml", "signoff/chabahar_cor.bumps-$outline.toml", "signoff/chabahar_cor.benches-$benches.toml"]
 design = "design.json"
 patience = 3
 
@@ -12,6 +13,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 [vars]
 stage = "final"
 outline = "1.1"
+# the extra benches: all, or short for CI (without the long level count run)
+benches = "all"
 
 [files]
 synth = "build/chabahar_cor/synth.v"
