@@ -642,9 +642,8 @@ check-gates:
 
 # Sign-off of every level from a clean checkout: the tile, the top and any
 # ECO's top to their GDS and hand-off views, the sign-off command on the
-# tile (in the background from the tile's hand-off on), the project's own
-# checks across the levels on each top, and the sign-off command on each
-# top. Every step runs, each PASS or
+# tile, the project's own checks across the levels on each top, and the
+# sign-off command on each top. Every step runs, each PASS or
 # FAIL with its log in build/signoff/steps, and the target fails if any
 # step failed. SIGNOFF_FLAGS goes to every sign-off run (--record after a
 # change that moves the figures, --release for a release).
@@ -663,43 +662,33 @@ define signoff_step
 
 endef
 
-# The tile's sign-off runs beside the top's hand-off and the checks across
-# the levels, which need only the tile's hand-off; its exit status goes to
-# a file that the last step waits for.
-define tile_signoff_start
-	@rm -f $(SIGNOFF_LOGS)/tile_signoff.status; \
+# Sign-off runs in the background: each writes its exit status and time
+# to a file, which a later step waits for and reports. The tile's starts
+# once its hand-off is built, beside the top's hand-off and the checks
+# across the levels, which need only the tile's hand-off; the tops' start
+# after those checks, beside the self-tests, which read the tile's
+# sign-off folder.
+define signoff_start
+	@rm -f $(SIGNOFF_LOGS)/$(1).status; \
 	( start=$$(date +%s); \
-	  signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile > $(SIGNOFF_LOGS)/tile_signoff.log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/tile_signoff.status ) &
+	  $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/$(1).status ) &
+
 endef
 
-define tile_signoff_wait
-	@while [ ! -s $(SIGNOFF_LOGS)/tile_signoff.status ]; do sleep 20; done; \
-	read status seconds < $(SIGNOFF_LOGS)/tile_signoff.status; \
+define signoff_wait
+	@while [ ! -s $(SIGNOFF_LOGS)/$(1).status ]; do sleep 20; done; \
+	read status seconds < $(SIGNOFF_LOGS)/$(1).status; \
 	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-	verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/tile_signoff.log | tail -1); \
-	echo "$$result tile_signoff ($$seconds s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
-	if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/tile_signoff.log | sed 's/^/    /'; fi
+	verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
+	echo "$$result $(1) ($$seconds s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
+	if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/    /'; fi
+
 endef
 
-# The sign-off runs of the top and of an ECO's top, side by side, each with
-# its own log and summary line
-define signoff_tops
-	@start=$$(date +%s); \
-	signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor \
-	    > $(SIGNOFF_LOGS)/top_signoff.log 2>&1 & top=$$!; steps=top_signoff:$$top; \
-	if [ -n "$(ECO_LEVEL)" ]; then \
-	    signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL) \
-	        > $(SIGNOFF_LOGS)/eco_signoff.log 2>&1 & steps="$$steps eco_signoff:$$!"; \
-	fi; \
-	for step in $$steps; do \
-	    name=$${step%%:*}; \
-	    if wait $${step##*:}; then result=PASS; else result=FAIL; fi; \
-	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log | tail -1); \
-	    echo "$$result $$name ($$(( $$(date +%s) - start )) s)$${verdict:+: $$verdict}" | tee -a $(SIGNOFF_LOGS)/summary; \
-	    if [ $$result = FAIL ]; then tail -15 $(SIGNOFF_LOGS)/$$name.log | sed 's/^/    /'; fi; \
-	done
-endef
+TILE_SIGNOFF = signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile
+TOP_SIGNOFF = signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor
+ECO_SIGNOFF = signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
 
 # an ECO's own checks, and those across the levels on the ECO's top
 ECO_CHECKS := $(if $(ECO_LEVEL),check-eco-start check-eco-frozen check-slvt check-clock check-flat check-handoff check-abstract check-scan)
@@ -708,15 +697,19 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/summary
 	@echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown), flags '$(SIGNOFF_FLAGS)'" | tee -a $(SIGNOFF_LOGS)/summary
 	$(call signoff_step,tile_handoff,$(MAKE) handoff gds spares LEVEL=cor_tile)
-	$(tile_signoff_start)
+	$(call signoff_start,tile_signoff,$(TILE_SIGNOFF))
 	$(call signoff_step,top_handoff,$(MAKE) handoff gds spares LEVEL=chabahar_cor)
 	$(if $(ECO_LEVEL),$(call signoff_step,eco_handoff,$(MAKE) handoff gds LEVEL=$(ECO_LEVEL)))
 	$(call signoff_step,tile_floorplan_check,$(MAKE) check-floorplan LEVEL=cor_tile)
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
-	$(foreach check,$(OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
+	$(foreach check,$(filter-out check-selftest,$(OWN_CHECKS)),$(call signoff_step,$(check),$(MAKE) $(check)))
 	$(foreach check,$(ECO_CHECKS),$(call signoff_step,eco_$(check),$(MAKE) $(check) FLAT_TOP=$(ECO_LEVEL)))
-	$(signoff_tops)
-	$(tile_signoff_wait)
+	$(call signoff_start,top_signoff,$(TOP_SIGNOFF))
+	$(if $(ECO_LEVEL),$(call signoff_start,eco_signoff,$(ECO_SIGNOFF)))
+	$(call signoff_wait,tile_signoff)
+	$(call signoff_step,check-selftest,$(MAKE) check-selftest)
+	$(call signoff_wait,top_signoff)
+	$(if $(ECO_LEVEL),$(call signoff_wait,eco_signoff))
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/summary); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/summary); \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_LOGS)/summary; test $$failed -eq 0
 

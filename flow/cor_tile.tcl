@@ -65,12 +65,15 @@ set SPARE_REACH 5
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_ROOT_BUFFER BUFx12f_ASAP7_75t_R
 set CLOCK_MAX_SKEW 30
-# gated nets of at most this many flops keep no root buffer
+# Gated nets of at most this many flops get a small root buffer. Release
+# 1.3 removed it, and the ICGx1 then drove its flops itself at 59.7 ps of
+# clock slew at TT against sign-off's 60. An ICGx2 in its place gave 32 ps,
+# but its flops' clock came 14 ps earlier than the rest, which doubled the
+# hold buffers on the scan hops out of them (320 to 626) and put the
+# routed core at 85.2%.
 set CLOCK_TREE_TCL flow/cor_tile.clock.tcl
 set GATED_NET_MAX_FLOPS 16
-# A gate without its root buffer drives its flops itself. As ICGx1 it
-# gave them 59.7 ps of clock slew at TT, against the kit's 60.
-set BARE_GATE_CELL ICGx2_ASAP7_75t_R
+set GATED_ROOT_CELL BUFx2_ASAP7_75t_R
 # Hold is repaired to 8 ps. With the spares and the stronger gates, 5 ps
 # left the scan inputs of the shadow registers at +7.0 ps at FF in
 # sign-off, below the goal of +7.5.
@@ -91,5 +94,8 @@ foreach vt $VT_LIST {
 }
 
 # final
-# setup slack that the routed tile is to keep, in ps
-set ECO_SETUP_MARGIN 0
+# Setup slack that the routed tile is to keep, in ps. With the spare sets
+# in among the lags, the paths into the high sum bits came out at +0.8 ps
+# in the router's timing (+9.1 ps at sign-off), so the last round repairs
+# them to this.
+set ECO_SETUP_MARGIN 15

@@ -1,11 +1,11 @@
 # Root buffers behind clock gates of a few flops
 #
-# The tree builder roots every gated net in a root buffer. A gate that
-# drives a handful of flops can drive them itself, and the buffer costs
-# more power than the rarely enabled flops behind it, so those buffers come
-# out. Returns how many.
-proc remove_gated_roots {max_flops} {
-    set removed {}
+# The tree builder roots every gated net in a root buffer of the size it
+# takes for the whole tree. Behind a gate of a handful of rarely clocked
+# flops that buffer draws more power than the flops, so the level sizes it
+# down. Returns the buffers.
+proc gated_roots {max_flops} {
+    set roots {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set loads [input_loads [[$inst findITerm GCLK] getNet]]
@@ -13,12 +13,9 @@ proc remove_gated_roots {max_flops} {
         set buffer [[lindex $loads 0] getInst]
         if {[lsearch -exact $::CLOCK_BUFFERS [[$buffer getMaster] getName]] < 0} continue
         if {[llength [input_loads [[$buffer findITerm Y] getNet]]] > $max_flops} continue
-        lappend removed [$buffer getName]
+        lappend roots $buffer
     }
-    if {[llength $removed]} {
-        remove_buffers {*}$removed
-    }
-    return [llength $removed]
+    return $roots
 }
 
 proc input_loads {net} {
