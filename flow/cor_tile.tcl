@@ -74,9 +74,9 @@ set CLOCK_MAX_SKEW 30
 set CLOCK_TREE_TCL flow/cor_tile.clock.tcl
 set GATED_NET_MAX_FLOPS 16
 set GATED_ROOT_CELL BUFx2_ASAP7_75t_R
-# Hold is repaired to 8 ps. With the spares and the stronger gates, 5 ps
-# left the scan inputs of the shadow registers at +7.0 ps at FF in
-# sign-off, below the goal of +7.5.
+# Hold is repaired to 8 ps. In the first layout with the spares, 5 ps left
+# the scan inputs of the shadow registers at +7.0 ps at FF in sign-off,
+# below the goal of +7.5.
 set HOLD_MARGIN 8
 
 # route
