@@ -24,7 +24,7 @@ BUFFER_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clock_|axi_)")
 REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|input|output|load_slew|max_cap|max_length|fanout"
                          r"|remap|clone|scan_en_port)\d+$")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|scan_hold_\d+)$")
 ECO_NAME = re.compile(r"^eco\d+_\d+$")
 BLOCK_NOTE = re.compile(r"each (\S+) counts with the ([\d.]+) mW of its own run")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -105,6 +105,8 @@ def group_of(instance, cell, macros):
         return f"macro {cell}"
     if FILL_CELL.match(cell):
         return "fillers, decaps and taps"
+    if instance.startswith("spare_"):
+        return "spare cells and ties"
     if GATE_CELL.match(cell) or (BUFFER_CELL.match(cell) and CLOCK_NAME.match(instance)):
         return "clock network"
     if REGISTER_CELL.match(cell):
