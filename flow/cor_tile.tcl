@@ -29,7 +29,10 @@ set PDN_TCL flow/cor_tile.pdn.tcl
 set IO_PLACEMENT_TCL flow/cor_tile.pins.tcl
 # within the sign-off rule of 30 um from a tap along both wells
 set TAPCELL_DISTANCE 25
-set MIN_ROUTING_LAYER M1
+# Signal wires run from M2 up, as at the top: M1 serves only the cells'
+# own pins, reached by M1-M2 vias. With the spares in, the router laid
+# three M1 stubs along pins over their V0 (the deck's V0.M1.AUX.3).
+set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M5
 set SCAN_ENABLE scan_en
 
@@ -99,3 +102,7 @@ foreach vt $VT_LIST {
 # in the router's timing (+9.1 ps at sign-off), so the last round repairs
 # them to this.
 set ECO_SETUP_MARGIN 15
+# A routed tile whose hold in the router's timing is below this, in ps,
+# gets the last round too. Routed from M2 up, the tile came out at +5.8 ps
+# at FF here, and sign-off read +6.5 ps on a shadow register's scan input.
+set ECO_HOLD_FLOOR 7

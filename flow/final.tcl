@@ -30,7 +30,8 @@ report_corners routed
 set free_cases [expr {[info exists ECO_FREE_CASES] ? $ECO_FREE_CASES : {}}]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < $ECO_SETUP_MARGIN || $hold < 0 || [llength $free_cases]} {
+set hold_floor [expr {[info exists ECO_HOLD_FLOOR] ? $ECO_HOLD_FLOOR : 0}]
+if {$setup < $ECO_SETUP_MARGIN || $hold < $hold_floor || [llength $free_cases]} {
     puts [format "ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
