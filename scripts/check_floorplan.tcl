@@ -182,8 +182,8 @@ proc supply_layers {} {
     return $layers
 }
 
-# The plan's signal layers: the tile's wires on M1 to M5, the top's on M2
-# to M7 (it reaches the cells' M1 pins by vias alone).
+# The plan's signal layers: the tile's wires on M2 to M5, the top's on M2
+# to M7 (both reach the cells' M1 pins by vias alone).
 proc check_routing_layers {lowest highest} {
     if {$::MIN_ROUTING_LAYER ne $lowest || $::MAX_ROUTING_LAYER ne $highest} {
         miss "routing layers $::MIN_ROUTING_LAYER to $::MAX_ROUTING_LAYER in the settings, planned $lowest to $highest"
@@ -433,7 +433,7 @@ proc check_cor_tile {} {
     puts "pins [dict size $::pins], pairs [llength $pairs]"
 
     # layers
-    check_routing_layers M1 M5
+    check_routing_layers M2 M5
     dict for {layer count} [supply_layers] {
         if {[level_of $layer] > [level_of M5]} {
             miss "$count supply shapes reach $layer, planned nothing above M5"
