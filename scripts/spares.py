@@ -15,7 +15,7 @@ import re
 import sys
 from collections import defaultdict
 
-NAME = re.compile(r"^spare_([a-z]+\d+)_([A-Za-z0-9]+)_(\d+)(?:_\d)?$")
+NAME = re.compile(r"^spare_(\w+?)_([A-Z][A-Za-z0-9]*)_(\d+)(?:_\d)?$")
 OUTPUTS = {"Y", "QN", "Q", "L", "H", "CON", "SN"}
 
 
@@ -60,9 +60,11 @@ def spares(cells, pins):
     """Rows of (type, instance, x, y, set, state) for every spare cell."""
     rows = []
     for name, (master, x, y) in sorted(cells.items()):
+        if not name.startswith("spare_"):
+            continue
         found = NAME.match(name)
         if not found:
-            continue
+            fail(f"spare cell {name} has a name that the list cannot read")
         spare_set, kind = found.group(1), found.group(2)
         if kind.startswith("TIE"):
             state = "tie"
