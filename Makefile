@@ -646,7 +646,8 @@ check-gates:
 # sign-off command on each top. Every step runs, each PASS or
 # FAIL with its log in build/signoff/steps, and the target fails if any
 # step failed. SIGNOFF_FLAGS goes to every sign-off run (--record after a
-# change that moves the figures, --release for a release).
+# change that moves the figures, --release for a release; both together
+# record a release's figures in its own runs).
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
@@ -665,9 +666,9 @@ endef
 # Sign-off runs in the background: each writes its exit status and time
 # to a file, which a later step waits for and reports. The tile's starts
 # once its hand-off is built, beside the top's hand-off and the checks
-# across the levels, which need only the tile's hand-off; the tops' start
-# after those checks, beside the self-tests, which read the tile's
-# sign-off folder.
+# across the levels, which need only the tile's hand-off. The top's starts
+# when the tile's has ended, since it reads the tile's own run (levels,
+# and each tile's power), beside the self-tests, which read it too.
 define signoff_start
 	@rm -f $(SIGNOFF_LOGS)/$(1).status; \
 	( start=$$(date +%s); \
@@ -686,9 +687,12 @@ define signoff_wait
 
 endef
 
-TILE_SIGNOFF = signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/cor_tile
-TOP_SIGNOFF = signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/chabahar_cor
-ECO_SIGNOFF = signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
+# Sign-off's own runs take more jobs than the flow's stages; the figures
+# do not depend on them.
+SIGNOFF_JOBS ?= 12
+TILE_SIGNOFF = signoff run signoff/cor_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cor_tile
+TOP_SIGNOFF = signoff run signoff/chabahar_cor.toml -D outline=$(OUTLINE) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/chabahar_cor
+ECO_SIGNOFF = signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
 
 # an ECO's own checks, and those across the levels on the ECO's top
 ECO_CHECKS := $(if $(ECO_LEVEL),check-eco-start check-eco-frozen check-slvt check-clock check-flat check-handoff check-abstract check-scan)
@@ -704,9 +708,9 @@ signoff:
 	$(call signoff_step,top_floorplan_check,$(MAKE) check-floorplan LEVEL=chabahar_cor)
 	$(foreach check,$(filter-out check-selftest,$(OWN_CHECKS)),$(call signoff_step,$(check),$(MAKE) $(check)))
 	$(foreach check,$(ECO_CHECKS),$(call signoff_step,eco_$(check),$(MAKE) $(check) FLAT_TOP=$(ECO_LEVEL)))
+	$(call signoff_wait,tile_signoff)
 	$(call signoff_start,top_signoff,$(TOP_SIGNOFF))
 	$(if $(ECO_LEVEL),$(call signoff_start,eco_signoff,$(ECO_SIGNOFF)))
-	$(call signoff_wait,tile_signoff)
 	$(call signoff_step,check-selftest,$(MAKE) check-selftest)
 	$(call signoff_wait,top_signoff)
 	$(if $(ECO_LEVEL),$(call signoff_wait,eco_signoff))
