@@ -108,7 +108,10 @@ The south and north pins take 4.15 um of the 46.2 um edge (x = 21.36 to
 25.51 um), the west and east pins 0.77 um, so the shorter edges leave
 them the same room as before.
 
-The tile routes on M1 to M5. Its supply is M1 and M2 rails with M5
+The tile routes signals on M2 to M5 from release 1.4, reaching the cells'
+M1 pins by M1-M2 vias, as the top does (see "Top floorplan"). Up to 1.3
+it routed on M1 as well, and with the spares in, the router laid three M1
+stubs along pins over their V0. Its supply is M1 and M2 rails with M5
 straps, which are also its supply pins. Nothing of the tile lies above
 M5, so the top can cross it on M6 and M7.
 
@@ -328,11 +331,14 @@ From release 1.4 the trees are built to a clock pin slew of 54 ps at TT,
 which keeps 10% of sign-off's bar of 60 ps for ASAP7 at every register
 (the kit's Liberty limit is 320 ps). In 1.3 the tile's worst
 clock pin had 59.7 ps at TT: the 64 high-sum gates lost their root
-buffers for power, and an ``ICGx1`` then drove its flops straight. Those
-gates are now ``ICGx2`` (``BARE_GATE_CELL``), which gives the flops about
-33 ps at TT and 50 ps at SS. The gated flops' clock comes a few
-picoseconds earlier with the stronger gate, which costs the paths into
-the high sums some setup.
+buffers for power, and an ``ICGx1`` then drove its ten flops straight.
+In 1.4 the tree builder's root buffer behind each of those gates stays,
+sized down to ``BUFx2`` (``GATED_ROOT_CELL``), which gives the flops
+about 32 ps at TT. We first tried an ``ICGx2`` gate with no root buffer
+(32 ps as well), but its flops' clock then came 14 ps earlier than the
+rest, which doubled the hold buffers on the scan hops out of them and put
+the routed tile over its 85% bound (runs record "Release 1.4: spare cells
+and hand-off").
 
 The insertion limits match the filter bank's launch, because the sample
 budgets count from the mean clock arrival at our registers.
@@ -492,9 +498,10 @@ level counter gates       1,600 flops draw 2.07 mW,   1.7 mW        1.8 mW      
 
 The first try of the gated tile showed a root buffer (BUFx12f) behind each
 of the 64 sum gates, drawing 2.3 uW each, more than the eleven (now ten) rarely
-clocked flops behind it. The tile's clock tree step therefore removes the
-root buffers behind gates of 16 flops or fewer, and each sum gate drives
-its flops itself (0.15 mW a tile, 2.4 mW at the top). At the top the same
+clocked flops behind it. The tile's clock tree step in 1.3 therefore
+removed the root buffers behind gates of 16 flops or fewer, and each sum
+gate drove its flops itself (0.15 mW a tile, 2.4 mW at the top). Release
+1.4 keeps them as ``BUFx2`` for the clock pin slew (see "Clocking"). At the top the same
 removal behind the counter gates put the strip's register arrivals 70 ps
 later and left 194 ps of hold misses after the tree, so the top keeps
 them.
@@ -673,7 +680,7 @@ registers and each top unit to the nearest set. ``make spare-query``
 lists the free spares of a type nearest a point.
 
 ECO 1: dropped integrations and the overrun interrupt
-----------------------------------------------------
+-----------------------------------------------------
 
 Release 1.2 adds ``DROPPED`` and ``CTRL.OVERRUN_IRQ_EN`` (see the
 specification) as a functional ECO on the routed top of release 1.1. The
