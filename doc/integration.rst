@@ -10,7 +10,7 @@ cores, each beside its own sub-band filter bank, which sits in the
 core's notch and drives the eight sample streams into the notch edges.
 Ports and protocols are in the interface specification, the floorplan
 and budgets in the implementation plan. These notes describe release
-1.3 in outline 1.1, the default of make's ``OUTLINE``. Measured figures
+1.4 in outline 1.1, the default of make's ``OUTLINE``. Measured figures
 stand in tables, each row naming its run, so that a later run can replace
 them. The runs quoted:
 
@@ -18,7 +18,7 @@ them. The runs quoted:
 name              run
 ================  ==========================================================
 top sign-off      whole sign-off of ``chabahar_cor`` within ``make signoff
-                  SIGNOFF_FLAGS=--record`` at commit 82aad06, from a clean
+                  SIGNOFF_FLAGS=--record`` at commit ec07e74, from a clean
                   checkout with an empty build (build/signoff/chabahar_cor)
 tile sign-off     whole sign-off of ``cor_tile`` in the same run
                   (build/signoff/cor_tile)
@@ -32,9 +32,68 @@ power groups      ``make power-groups`` on the two sign-off folders of
                   that run
 ================  ==========================================================
 
-Both sign-offs are recorded in runs record "Release 1.3: power recovery",
-with release 1.2's figures beside them. Releases 1.0, 1.1 and 1.2 rebuild
-at their own commits (README, "Release history").
+Both sign-offs are recorded in runs record "Release 1.4: spare cells and
+hand-off", with release 1.3's figures beside them. Earlier releases
+rebuild at their own commits (README, "Release history"); the section on
+release 1.3 below is kept as it was written for it.
+
+Release 1.4: spare cells and hand-off
+-------------------------------------
+
+Chip integration takes release 1.4 from build/cor_tile/handoff and
+build/chabahar_cor/handoff, as before. Its RTL, function, outline, pins,
+pin order, bumps, supply grid, channels and chain lengths are release
+1.3's. What changes for the chip:
+
+- Both levels carry spare cells for a later metal-only change: 714 spares
+  in 34 sets at the top (30 in the south strip and the band over the
+  notch, four up the west spine) and 99 in nine sets in each tile, each
+  spare with its own ``TIELOx1`` cells (918 at the top, 126 a tile).
+  Their inputs are tied low and their outputs are open. The spare flops
+  (68 at the top, four of them on ``axi_clk``, and 9 a tile) are on leaves
+  of their clock trees, so the netlist has more clocked registers than
+  1.3's, but they are plain flops off the scan chains, and each holds its
+  tied value. ``make spares`` writes the list (type, instance, place, set,
+  free or used) to build/LEVEL/spares.tsv, and ``make spare-query
+  TYPE=NAND2x1 AT="X Y"`` lists the free spares of a type nearest a point.
+- Each timing model now states a ``minimum_period`` at or below the
+  period the block is signed off at:
+
+  ================  ===========  ===========  ===========  ===========
+  model             clock        slow (SS)    typical      fast (FF)
+  ================  ===========  ===========  ===========  ===========
+  ``cor_tile``      ``clk``      913.2 ps     631.1 ps     481.9 ps
+  ``chabahar_cor``  ``clk``      876.5 ps     684.9 ps     613.7 ps
+  ``chabahar_cor``  ``axi_clk``  1,756.6 ps   1,241.1 ps   981.1 ps
+  ================  ===========  ===========  ===========  ===========
+
+  1.3's slow top model gave ``clk`` 985.2 ps: the model step carried the
+  resets' unclocked arrival through the reset selects' test inputs, which
+  the functional mode holds off, and the router's crosstalk-aware timing
+  slowed the paths beside the reset tree. The figures are made by the
+  router's timing, which is more pessimistic than sign-off's, and count
+  each clock's own paths; the paths from ``core_clk`` to ``axi_clk`` are
+  in neither, and sign-off times them with the rest. The models are for
+  the functional mode. ``make check-handoff`` reports each figure and
+  fails one over the period.
+- The clock pin slew at every register is at most 54 ps at TT: the tile's
+  worst is 32.4 ps (1.3: 59.7 ps) and the top's 23.9 ps. The tile's
+  64 high-sum gates keep a ``BUFx2`` root buffer behind them again. The
+  SRAMs' clock pins, which are macro pins, read 59.2 ps at SS.
+- The tile routes signals on M2 to M5 only, like the top, and reaches
+  the cells' M1 pins by vias. Nothing changes above M5.
+
+Power over the locked workload at TT, with the spares:
+
+=============================  ============  ============  ================
+figure                         1.4           1.3           run
+=============================  ============  ============  ================
+one tile                       4.624 mW      4.555 mW      tile sign-off
+one core                       93.46 mW,     92.14 mW,     top sign-off
+                               *estimate*    *estimate*
+four cores                     373.8 mW,     368.6 mW,     four times the
+                               *estimate*    *estimate*    core
+=============================  ============  ============  ================
 
 Release 1.3: power and gated clocks
 -----------------------------------
@@ -242,8 +301,8 @@ registers by design for the SRAMs' hold and read data. The flow aims
 them 50 ps before the mean of the strip's registers at SS; each SRAM's
 clock passes its clock gate, which stands beside the macro's clock pin
 on the register tree's net that comes nearest that aim. In the routed
-top they arrive at 385.4 ps on average at SS, 44.9 ps before the mean of
-the top's ``core_clk`` registers (430.3 ps, from the clock report of the
+top they arrive at 394.7 ps on average at SS, 31.8 ps before the mean of
+the top's ``core_clk`` registers (426.5 ps, from the clock report of the
 routed top). The level counters' registers sit behind their segment
 gates and are the top's latest sinks. The AXI tree is balanced to the core tree.
 
@@ -256,32 +315,33 @@ the spread of all its sinks: tile and top registers, SRAM clock pins.
 ============================  ========  ===========  ========  ======  ===========
 figure, ps                    slow SS   typical TT   fast FF   limit   run
 ============================  ========  ===========  ========  ======  ===========
-core_clk insertion            451.2     342.3        280.7     595     own checks
-core_clk skew                 73.8      52.5         40.6      100     own checks
-axi_clk insertion             455.8     349.5        288.3     714     own checks
-axi_clk skew                  6.7       10.6         12.9      100     own checks
-core_clk, tile registers      411.9 to  308.2 to     249.4 to  --      own checks
-                              441.5     331.9        270.1
-core_clk, top registers       409.8 to  314.1 to     260.2 to  --      own checks
-                              451.2     342.3        280.7
-core_clk, SRAM clock pins     377.4 to  289.8 to     240.1 to  --      own checks
-                              393.2     300.1        247.1
+core_clk insertion            447.0     342.4        286.7     595     own checks
+core_clk skew                 53.9      44.2         44.5      100     own checks
+axi_clk insertion             451.6     345.4        284.1     714     own checks
+axi_clk skew                  6.8       6.7          7.2       100     own checks
+core_clk, tile registers      418.6 to  313.3 to     253.3 to  --      own checks
+                              437.1     327.6        266.0
+core_clk, top registers       412.2 to  314.0 to     256.7 to  --      own checks
+                              447.0     342.4        286.7
+core_clk, SRAM clock pins     393.1 to  298.1 to     242.2 to  --      own checks
+                              397.1     301.1        248.1
 ============================  ========  ===========  ========  ======  ===========
 
 The skew of ``core_clk`` spans the SRAM pins' lead (by design) and the
-level counters' gates; release 1.2 read 41.7 ps at SS.
+level counters' gates; release 1.3 read 73.8 ps at SS.
 
 The sign-off runs read the mean arrival at all three corners:
 
 ============================  ===========  ===========  ===========  =============
 mean arrival, ps              slow SS      typical TT   fast FF      run
 ============================  ===========  ===========  ===========  =============
-core_clk, top registers       432.9        331.1        273.6        top sign-off
-axi_clk, top registers        451.3        343.4        281.1        top sign-off
-tile registers, from its pin  196.9        137.4        104.4        tile sign-off
-clock slew at register pins   --           30.5 top,    --           both sign-offs
-                                           59.7 tile
-                                           (limit 60)
+core_clk, top registers       426.9        325.4        268.5        top sign-off
+axi_clk, top registers        449.4        343.7        282.6        top sign-off
+tile registers, from its pin  200.4        140.1        106.4        tile sign-off
+clock slew at register pins   33.2 top,    23.9 top,    20.0 top,    sign-off timing
+                              49.2 tile    32.4 tile    24.0 tile    tables
+                                           (sign-off's
+                                           bar 60)
 ============================  ===========  ===========  ===========  =============
 
 The chip's tree must present at ``clk`` and ``axi_clk``:
@@ -517,27 +577,23 @@ Timing at sign-off, worst slack in ps of the functional mode:
 ==============  ===========  ===========  ===========  ==============
 level, check    slow SS      typical TT   fast FF      run
 ==============  ===========  ===========  ===========  ==============
-top, setup      +109.2       +208.3       +264.7       top sign-off
-top, hold       +25.8        +16.8        +12.1        top sign-off
-tile, setup     +37.2        +170.6       +205.6       tile sign-off
-tile, hold      +20.9        +14.7        +8.7         tile sign-off
+top, setup      +142.8       +232.5       +283.6       top sign-off
+top, hold       +21.9        +19.3        +10.9        top sign-off
+tile, setup     +31.5        +165.8       +205.3       tile sign-off
+tile, hold      +26.0        +17.7        +11.6        tile sign-off
 ==============  ===========  ===========  ===========  ==============
 
 Paths through the SRAMs are estimates in the top's figures. Flat across
-both levels (own checks) the worst setup at SS is +111.6 ps (top to
-tile), the worst hold at FF +31.8 ps (tile to top). Release 1.2's top
-read +130.6 ps setup at SS and +11.7 ps hold at FF, its tile +28.3 ps
-and +9.2 ps.
+both levels (own checks) the worst setup at SS is +135.3 ps (top to
+tile), the worst hold at FF +24.5 ps (top to tile). Release 1.3's top
+read +109.2 ps setup at SS and +12.1 ps hold at FF, its tile +37.2 ps
+and +8.7 ps.
 
-The slow model's ``clk`` pin carries a ``minimum_period`` of 985.2 ps
-(fast: 643.0 ps), as the model writer gives it; release 1.2's slow model
-carried 943.3 ps. The project has not traced which paths set that
-figure. On the slow hand-off views (netlist, SPEF, SDC, the tile's slow
-model) the timer's own ``report_clock_min_period`` gives 745.7 ps for
-``core_clk`` between registers and 831.3 ps with the port paths, and
-sign-off times the top at 941 ps with the SDC's exceptions and meets it
-by +109.2 ps at SS. A chip flow that checks the models' minimum period
-against the clock will flag the 985.2 ps, and should be told so.
+Each model's ``clk`` pin carries a ``minimum_period`` at or below 941 ps,
+and the top's ``axi_clk`` pin one at or below 1,882 ps (see "Release
+1.4"). They are made by the router's own timing, count each clock's own
+paths and are for the functional mode. Release 1.3's slow top model gave
+985.2 ps, from the model step's handling of the reset selects.
 
 Timing models against flat timing
 ---------------------------------
@@ -555,22 +611,22 @@ slack, which is positive where the model is optimistic. Slack in ps:
 corner      direction    setup   setup   setup   hold    hold    hold
                          models  flat    error   models  flat    error
 ==========  ===========  ======  ======  ======  ======  ======  ======
-slow SS     top to tile  109.8   113.1   -3.3    67.3    89.2    -21.8
-slow SS     tile to top  184.1   187.2   -3.2    82.0    88.6    -6.6
-typical TT  top to tile  208.2   209.6   -1.4    45.6    59.3    -13.7
-typical TT  tile to top  273.0   274.9   -1.9    47.1    51.8    -4.7
-fast FF     top to tile  264.2   265.2   -1.0    32.7    42.4    -9.7
-fast FF     tile to top  321.9   323.4   -1.5    28.4    31.8    -3.4
+slow SS     top to tile  138.4   139.0   -0.5    52.0    66.6    -14.6
+slow SS     tile to top  145.3   148.2   -2.9    94.1    101.4   -7.4
+typical TT  top to tile  231.0   231.3   -0.3    35.2    45.2    -10.0
+typical TT  tile to top  251.0   252.6   -1.6    52.6    57.4    -4.9
+fast FF     top to tile  281.7   281.9   -0.3    24.3    32.1    -7.7
+fast FF     tile to top  309.6   310.8   -1.2    26.7    30.1    -3.4
 ==========  ===========  ======  ======  ======  ======  ======  ======
 
 The figures come from the read-back check among the own checks. Both
 sides read the hand-off SDC, whose port budgets name one reference
 register each. The flat check among the own checks reads the project's
 SDC instead, which picks its reference registers in the flat design, so
-its slacks differ (hold tile to top +31.8 ps at FF).
+its slacks differ (hold top to tile +24.5 ps at FF).
 
 The models are pessimistic at every corner and in both directions, by
-1.0 to 3.3 ps on setup and 3.4 to 21.8 ps on hold, most of it on hold
+0.3 to 2.9 ps on setup and 3.4 to 14.6 ps on hold, most of it on hold
 into the tiles. The read-back fails if a model turns optimistic by more
 than 5 ps, which would take margin from the chip; the chip needs no
 extra margin for the models. Where a tile's scan chain ends on the

@@ -281,3 +281,83 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 0
      - 3,140 own cells; 92.14 mW
      - Release 1.3: power recovery
+   * - tile with nine spare sets, sum gates ICGx2, hold to 8 ps
+     - cor_tile
+     - routed, whole sign-off
+     - +31.5 (sign-off, SS)
+     - 0
+     - +9.2 (FF, sign-off)
+     - 0
+     - 0
+     - routed core 85.2% (bound 85%); 4.748 mW
+     - Release 1.4: spare cells and hand-off
+   * - tile, sum gates' root buffers kept as BUFx2, setup to 15 ps
+     - cor_tile
+     - routed, whole sign-off
+     - +18.4 (sign-off, SS)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0; sign-off drc 3 (V0.M1.AUX.3)
+     - routed core 84.8%
+     - Release 1.4: spare cells and hand-off
+   * - tile routed from M2, hold floor 7 ps
+     - cor_tile
+     - routed, sign-off slack, clocks, drc, routing
+     - +31.5 (sign-off, SS)
+     - 0
+     - +11.6 (FF, sign-off)
+     - 0
+     - 0; sign-off drc 0
+     - routed core 84.3%
+     - Release 1.4: spare cells and hand-off
+   * - top with 20 + 4 spare sets
+     - chabahar_cor
+     - routed, sign-off slack, electrical, clocks
+     - +115.6 (sign-off, SS)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out)
+     - --
+     - Release 1.4: spare cells and hand-off
+   * - top, delay buffers on scan inputs short of hold
+     - chabahar_cor
+     - routed, sign-off slack, electrical, clocks
+     - +117.6 (sign-off, SS)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out)
+     - --
+     - Release 1.4: spare cells and hand-off
+   * - top with 34 spare sets after review R6
+     - chabahar_cor
+     - routed, sign-off slack, electrical, clocks
+     - +131.4 (sign-off, SS)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out)
+     - --
+     - Release 1.4: spare cells and hand-off
+   * - release 1.4
+     - cor_tile
+     - clean make signoff from RTL, hand-off, whole sign-off, release run
+     - +31.5 (sign-off, SS)
+     - 0
+     - +11.6 (FF, sign-off)
+     - 0
+     - 0; sign-off drc 0
+     - 1,642.6 (spares and ties 16.5); 4.624 mW
+     - Release 1.4: spare cells and hand-off
+   * - release 1.4
+     - chabahar_cor
+     - clean make signoff from RTL, hand-off, whole sign-off, release run
+     - +142.8 (sign-off, SS)
+     - 0
+     - +10.9 (FF, sign-off)
+     - 0
+     - 0 (272 at the notch left out); sign-off drc 0
+     - 3,333 own cells (spares and ties 122.4); 93.46 mW
+     - Release 1.4: spare cells and hand-off
