@@ -449,7 +449,7 @@ on the M9 strap under each bump (29 on ``VDD`` and 20 on ``VSS``).
 signoff/chabahar_cor.bumps-1.1.toml, which the sign-off's configuration
 includes for outline 1.1. ``make check-bump-sources``, which ``make
 signoff`` runs, fails when that list is not the build's bumps. The list
-at commit 82aad06 holds the bumps of the build measured here (unchanged since release 1.1).
+at commit ec07e74 holds the bumps of the build measured here (unchanged since release 1.1).
 
 The static drop limit is 3% per rail, split between the levels, whose
 drops add: 0.5% inside a tile and 2.5% at the top. By budget the chip
@@ -458,30 +458,30 @@ has no share left; by measurement it has what the two levels leave.
 ==============================  ==============================  ========  =============
 figure                          value                           limit     run
 ==============================  ==============================  ========  =============
-power over the workload, TT     92.14 mW                        --        top sign-off
-in the tiles and SRAMs          86.64 mW                        --        top sign-off
-in the top's own cells          5.50 mW                         --        top sign-off
-one tile                        4.555 mW (0.883 mW              --        tile sign-off
+power over the workload, TT     93.46 mW                        --        top sign-off
+in the tiles and SRAMs          87.75 mW                        --        top sign-off
+in the top's own cells          5.71 mW                         --        top sign-off
+one tile                        4.624 mW (0.910 mW              --        tile sign-off
                                 of it clock)
-static drop, top, VDD           1.197% (8.4 mV)                 2.5%      top sign-off
-static drop, top, VSS           1.441% (10.1 mV)                2.5%      top sign-off
-static drop, tile, VDD          0.236% (1.7 mV)                 0.5%      tile sign-off
-static drop, tile, VSS          0.236% (1.7 mV)                 0.5%      tile sign-off
-left for the chip, VDD          1.57% (11.0 mV)                 3%        both, summed
-left for the chip, VSS          1.32% (9.3 mV)                  3%        both, summed
+static drop, top, VDD           0.900% (6.3 mV)                 2.5%      top sign-off
+static drop, top, VSS           1.228% (8.6 mV)                 2.5%      top sign-off
+static drop, tile, VDD          0.256% (1.8 mV)                 0.5%      tile sign-off
+static drop, tile, VSS          0.253% (1.8 mV)                 0.5%      tile sign-off
+left for the chip, VDD          1.84% (12.9 mV)                 3%        both, summed
+left for the chip, VSS          1.52% (10.6 mV)                 3%        both, summed
 ==============================  ==============================  ========  =============
 
 The power is the bench's workload run (30.8 us, each tile counted with
 its own run's figure), from activity without cell delays, so glitch
 power is left out. The drop is static, with ideal supplies at the feed
-points above. The top's worst points are at clock buffers of the strip
-(``clkbuf_4_1__f_clock_strip_clk`` at (92.93, 34.29) on VDD,
-``clkbuf_leaf_0_clock_strip_clk`` at (93.42, 24.3) on VSS), between the
-two SRAMs of the first pair. The chip's share adds both levels' worst
+points above. The top's worst points are in tile (0, 1) at (89.93,
+88.16) on VDD and at a clock buffer of the strip
+(``clkbuf_leaf_23_clock_strip_clk`` at (92.07, 18.36)) on VSS, between
+the two SRAMs of the first pair. The chip's share adds both levels' worst
 drops wherever they lie, so it errs on the safe side. **The SRAMs count
 with 3 mW each and a typical view only: the power, the static drop and
-the chip's share are estimates.** Four cores draw about 369 mW (release
-1.2: 479 mW).
+the chip's share are estimates.** Four cores draw about 374 mW (release
+1.3: 369 mW).
 
 Scan
 ----
@@ -511,7 +511,9 @@ Source: own checks (``make check-scan`` shifted all eight chains through
 the routed netlists, every bit matched) and, for the south x of each
 chain's pins, the routed top. Chain 4 comes out inverted at
 ``scan_out[4]``. No chain mixes the clocks or holds a reset
-synchronizer. The longest chain loads in 8,736 shifts, 87.4 us at 100 MHz.
+synchronizer or a spare flop: the 68 spare flops of the top and the 9 of
+each tile are plain flops, off the chains, and a test program need not
+know them. The longest chain loads in 8,736 shifts, 87.4 us at 100 MHz.
 
 Hand-off views
 --------------
