@@ -8,56 +8,65 @@ and a top level (`chabahar_cor`) with four 256x64 SRAMs accumulates the
 tiles' dumps over integrations of 1 to 16,384 dumps and serves them over
 AXI4-Lite.
 
-![The routed top level of release 1.3: the 4x4 tile array, the west spine, the south strip with its four SRAMs, and the notch](doc/figures/chabahar_cor_routed.png)
+![The routed top level of release 1.4: the 4x4 tile array, the west spine, the south strip with its four SRAMs, and the notch](doc/figures/chabahar_cor_routed.png)
 
-The picture is the routed top of release 1.3 from `make picture-routed
-LEVEL=chabahar_cor`, drawn from a build whose DEF equals that of the
-clean run at 82aad06; the routed tile is doc/figures/cor_tile_routed.png.
-Earlier releases' pictures are kept: doc/figures/chabahar_cor_eco1_routed.png
+The picture is the routed top of release 1.4 from `make picture-routed
+LEVEL=chabahar_cor`, drawn from the build of the clean run at ec07e74; the
+routed tile is doc/figures/cor_tile_routed.png. Earlier releases'
+pictures are kept: *_routed_1.3.png, doc/figures/chabahar_cor_eco1_routed.png
 and chabahar_cor_eco1_cells.png (1.2), *_routed_1.1.png and
 *_routed_1.0.png.
 
-## Release 1.3: power recovery
+## Release 1.4: spare cells and hand-off
 
-Release 1.3 is a power recovery at the same clock, on a new base whose
-RTL carries ECO 1 (`DROPPED` and `CTRL.OVERRUN_IRQ_EN`), so its function
-is release 1.2's. It adds clock gates where the workload's activity said
-the power was: the high bits of each lag's sums (enabled on a dump or a
-carry or borrow out of the low five bits), each SRAM macro's clock (on
-its registered chip enable) and each segment of the level counters (on a
-count, a restart or reset). Each gated register is written so that a
-pulse without cause gives a wrong result, and three benches count every
-pulse of the new gates. The floorplans are release 1.1's. The plan's
-"Power recovery in release 1.3" gives each change with its prediction
-and cost, the design review the fresh review's cases R5-1 to R5-10, and
-the runs record "Release 1.3: power recovery" the measurement, each try
-and the before-and-after table.
+Release 1.4 readies release 1.3 for tape-out on the same RTL (now in the
+lock) and 1.1's floorplans:
 
-Power over the locked workload (TT, sign-off `power_mw`) falls from
-119.74 mW to **92.14 mW** at the top (-23.0%, goal at most 101.8 mW), and
-from 5.512 to 4.555 mW in each tile (-17.4%). The SRAMs' share is an
-estimate (typical-only view).
+- Spare cells at both levels for a later metal-only change: 714 spares in
+  34 sets at the top, 30 of them in the south strip and the band over the
+  notch (450 gates, 120 buffers, 60 flops, four of them on `axi_clk`),
+  sized from ECO 1 and a trial mapping of the strip's logic onto the
+  spare gates, and 99 in nine sets on a grid over each tile. Each spare
+  has its own tie cells, its outputs are open, its flops are on the clock
+  tree and off the scan chains. `make spares` lists them, `make
+  spare-query` finds the free ones of a type nearest a point (plan,
+  "Spare cells").
+- The slow model's minimum period traced and fixed at its cause, in the
+  model step: 1.3's slow top model gave `clk` 985.2 ps, now 876.5 ps;
+  `make check-handoff` fails any model over the period.
+- Clock pin slew at most 54 ps at every register at every corner (1.3:
+  59.7 ps in the tile at TT, now 32.4 ps there and 49.2 ps at SS): the
+  tile's 64 high-sum gates keep a BUFx2 root buffer.
+- A bench of the whole top that takes every level counter past 2^18
+  samples (`tests/level_counts_tb.sv`), which catches the three
+  mutants that the main bench misses: the top's mutants 30 of 30 in make
+  signoff.
+- The fresh review of the spares, the clock slew and the model step
+  (R6-1 to R6-13) in doc/design_review.rst, and the runs record "Release
+  1.4: spare cells and hand-off" with each try.
 
-Release 1.3 is signed off at commit 82aad06, from one clean `make
+Release 1.4 is signed off at commit ec07e74, from one clean `make
 signoff SIGNOFF_FLAGS=--record` (a fresh checkout, an empty build
-folder): both levels rebuilt to GDS and hand-off views, SIGNOFF PASS for
-both configurations, and every own check passing (21 steps, 0 failed):
+folder): both levels rebuilt to GDS, hand-off views and spare lists,
+SIGNOFF PASS for both configurations, and every own check passing (21
+steps, 0 failed):
 
-    PASS tile_signoff (2095 s): SIGNOFF PASS cor_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    PASS top_signoff (4058 s): SIGNOFF PASS chabahar_cor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS tile_signoff (779 s): SIGNOFF PASS cor_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS top_signoff (1939 s): SIGNOFF PASS chabahar_cor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     21 passed, 0 failed
 
-The release runs at the same commit, on that run's build:
+The release runs at the same commit, on that run's build, once each
+level's recorded run had ended:
 
     SIGNOFF PASS cor_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS chabahar_cor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Chip integration takes both levels' views from build/LEVEL/handoff
-(doc/integration.rst, "Release 1.3: power and gated clocks"). The
-commits after 82aad06 change no layout: bbe7c0a takes two benches of
-single modules out of the top's sign-off configuration, where they could
-not meet its mutants (they still run in `make check-gates`), 027ad6c
-gives CI's sign-off runs 8 jobs, and the rest are documents, the
+Power over the workload (TT) is 93.46 mW at the top (goal at most 101.8;
+1.3: 92.14) and 4.624 mW a tile (1.3: 4.555); hold at FF is +10.9 ps at
+the top and +11.6 ps in the tile (goal at least +7.5). Chip integration
+takes both levels' views from build/LEVEL/handoff (doc/integration.rst,
+"Release 1.4: spare cells and hand-off"). The commits after ec07e74
+change no layout: they hold documents (tools/README.rst among them), the
 pictures and runs/signoff.csv, whose rows the `--record` run wrote.
 
 ## Release history
@@ -67,75 +76,78 @@ pictures and runs/signoff.csv, whose rows the `--record` run wrote.
 | 1.0 | 2f17a5d | first sign-off; tile 51.570 x 51.840 um, top 254.232 x 300.240 um | check out 2f17a5d, `make signoff` | Closure at one commit and release 1.0 |
 | 1.1 | 138c2d5 | denser tile (46.224 x 46.710 um) and smaller top (223.560 x 279.450 um, notched) | check out 138c2d5, `make signoff` | Release 1.1: denser tile and smaller die |
 | 1.2 | c894714 | ECO 1 on 1.1's routed top: `DROPPED`, `CTRL.OVERRUN_IRQ_EN` | check out c894714, `make signoff` (the tile, 1.1's top, then the ECO level `chabahar_cor_eco1`) | Release 1.2: ECO 1, dropped integrations and the overrun interrupt |
-| 1.3 | 82aad06 | power recovery: ECO 1 in the RTL, clock gates, 1.1's floorplans | `make signoff` at 82aad06 or head | Release 1.3: power recovery |
+| 1.3 | 82aad06 | power recovery: ECO 1 in the RTL, clock gates, 1.1's floorplans | check out 82aad06, `make signoff` | Release 1.3: power recovery |
+| 1.4 | ec07e74 | spare cells, the models' minimum period, clock pin slew, the level count bench; 1.3's RTL and floorplans | `make signoff` at ec07e74 or head | Release 1.4: spare cells and hand-off |
 
 At head, `OUTLINE=1.0` still selects 1.0's outline for the flow, but it
-builds 1.3's RTL there, which was not tried; release 1.0 itself rebuilds
+builds 1.4's design there, which was not tried; release 1.0 itself rebuilds
 only at its commit. The ECO flow's scripts and checks stay at head with
 their self-tests (`ECO_LEVEL` names an ECO level; none is open) for the
-next ECO, which starts from 1.3's routed top.
+next ECO, a metal-only change from 1.4's spares on its routed top.
 
 ## Targets and results
 
 Every figure below comes from `make signoff SIGNOFF_FLAGS=--record` at
-commit 82aad06 (runs record "Release 1.3: power recovery") unless the
-row names another run. Figures marked *estimate* rest on the SRAM's
-typical-only view. 1.2's figures are from its clean run at c894714.
+commit ec07e74 (runs record "Release 1.4: spare cells and hand-off")
+unless the row names another run. Figures marked *estimate* rest on the
+SRAM's typical-only view. 1.3's figures are from its clean run at
+82aad06.
 
-| target | limit | measured (1.3) | 1.2 | run |
+| target | limit | measured (1.4) | 1.3 | run |
 |---|---|---|---|---|
-| power over the workload, top (TT) | at most 101.8 mW (goal, 15% below 1.2) | **92.14 mW**, *estimate* (tiles 72.88, SRAMs 13.77, own cells 5.50) | 119.74 mW | top sign-off, goals; make power-groups |
-| power over the workload, tile (TT) | reported | 4.555 mW (0.883 clock) | 5.512 mW (1.066 clock) | tile sign-off |
-| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | top +109.2 ps setup (SS); tile +37.2 ps setup | top +130.6, tile +28.3 | sign-off, slack |
-| hold at FF | at least +7.5 ps at both levels (goal) | top +12.1 ps, tile +8.7 ps | top +11.7, tile +9.2 | sign-off, slack and goals |
-| setup / hold at SS, TT, FF, top | reported | +109.2 / +208.3 / +264.7; +25.8 / +16.8 / +12.1 | +130.6 / +233.2 / +290.0; +34.3 / +21.4 / +11.7 | top sign-off |
-| setup / hold at SS, TT, FF, tile | reported | +37.2 / +170.6 / +205.6; +20.9 / +14.7 / +8.7 | +28.3 setup SS, +9.2 hold FF | tile sign-off |
-| outline, cor_tile | 1.1's: 46.224 x 46.710 um | 46.224 x 46.710 um (82.6% of the core after routing) | the same (78.7%) | tile sign-off, make check-slvt |
+| power over the workload, top (TT) | at most 101.8 mW (goal) | **93.46 mW**, *estimate* (tiles 73.98, SRAMs 13.76, own cells 5.71, of them spares and ties 0.08) | 92.14 mW | top sign-off, goals |
+| power over the workload, tile (TT) | reported | 4.624 mW (0.910 clock, 0.011 spares) | 4.555 mW (0.883 clock) | tile sign-off; make power-groups |
+| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | top +142.8 ps setup; tile +31.5 ps setup | top +109.2, tile +37.2 | sign-off, slack |
+| hold at FF | at least +7.5 ps at both levels (goal) | top +10.9 ps, tile +11.6 ps | top +12.1, tile +8.7 | sign-off, slack and goals |
+| setup / hold at SS, TT, FF, top | reported | +142.8 / +232.5 / +283.6; +21.9 / +19.3 / +10.9 | +109.2 / +208.3 / +264.7; +25.8 / +16.8 / +12.1 | top sign-off |
+| setup / hold at SS, TT, FF, tile | reported | +31.5 / +165.8 / +205.3; +26.0 / +17.7 / +11.6 | +37.2 / +170.6 / +205.6; +20.9 / +14.7 / +8.7 | tile sign-off |
+| timing models' minimum period | at most 941 ps (`clk`), 1,882 ps (`axi_clk`) at every corner | tile 913.2 / 631.1 / 481.9; top `clk` 876.5 / 684.9 / 613.7; top `axi_clk` 1,756.6 / 1,241.1 / 981.1 ps (SS / TT / FF) | top `clk` 985.2 ps at SS, untraced | make check-handoff |
+| clock pin slew at registers | at most 54 ps (10% under sign-off's 60 ps at TT) | tile 49.2 / 32.4 / 24.0 ps, top 33.2 / 23.9 / 20.0 ps (SS / TT / FF) | tile 92.2 / 59.7 / 43.3, top 34.0 / 30.5 / 29.1 | sign-off's timing tables |
+| spare cells | about 2% of the top's cells, 1% of the tile's | top 714 in 34 sets (3.5%; 450 gates, 120 buffers, 60 flops in the strip), tile 99 in 9 sets (1.0%); tie cells 918 and 126 | none | make spares |
+| outline, cor_tile | 1.1's: 46.224 x 46.710 um | 46.224 x 46.710 um (84.3% of the core after routing, bound 85%) | the same (82.6%) | tile sign-off, make check-slvt |
 | outline, chabahar_cor | 1.1's: 223.560 x 279.450 um, notched | the same | the same | top sign-off, goals |
 | throughput, complex products a cycle | at least 512 | 512 | 512 | sign-off, goals |
-| SLVT share of all cells | at most 28% | 2.29% | 6.53% | make check-slvt |
+| SLVT share of all cells | at most 28% | 1.77% | 2.29% | make check-slvt |
 | paired pins across the channels | aligned | 264 of 264 aligned | 264 of 264 | make check-pairs |
-| insertion delay, core_clk / axi_clk | 595 / 714 ps | 451.2 / 455.8 ps at SS, 280.7 / 288.3 ps at FF | 436.8 / 442.2 at SS | make check-clock |
-| clock skew across the hierarchy | 100 ps | 73.8 ps at SS, 40.6 ps at FF on core_clk (the SRAM clock pins lead by design) | 41.7 / 30.1 | make check-clock |
-| SRAM clock lead before the top's registers, SS | aim 50 ps | 44.9 ps | 25.1 ps | the clock report of the routed top |
-| flat timing across the hierarchy | no negative slack | worst setup +111.6 ps (SS, top to tile), worst hold +31.8 ps (FF, tile to top) | +119.9, +21.5 | make check-flat |
-| hand-off timing models | at most 5 ps optimistic (own check) | pessimistic at every corner: setup by 1.0 to 3.3 ps, hold by 3.4 to 21.8 ps | at most 0.1 optimistic | make check-handoff |
-| static IR drop, tile share | 0.5% | 0.236% VDD, 0.236% VSS | 0.220% / 0.246% | tile sign-off |
-| static IR drop, top share | 2.5% | 1.197% VDD, 1.441% VSS, fed at the 1.1 bumps, *estimate* | 1.318% / 2.008% | top sign-off |
-| cells and area, tile | reported | 9,728 cells synthesized, 1,609.7 um2 of cells | 8,760, 1,533.7 um2 | tile sign-off |
-| cells and area, top's own | reported | 14,080 cells synthesized, 3,139.8 um2 of cells | 14,439, 3,145.3 um2 | top sign-off |
-| wirelength | reported | top 164,778 um, tile 24,457 um | 172,672, 23,282 | sign-off |
-| scan chains | every chain shifts | 8 chains: 8,736 x 4, 1,415, 1,415, 1,415 and 139 flops, every bit matched | 8,736 x 4, 1,410, 1,425, 1,410, 139 | make check-scan |
-| clock gates' pulses | each pulse due, none without cause | every pulse of the 64 sum gates a tile, the SRAM gate and the 216 counter and snapshot gates counted against those due (19 runs) | -- | make check-gates |
-| clock gates' enables after reset | known | 1,220 enables known (sum gates up to their tile's first dump) | -- | make check-gates-xprop |
+| insertion delay, core_clk / axi_clk | 595 / 714 ps | 447.0 / 451.6 ps at SS, 286.7 / 284.1 ps at FF | 451.2 / 455.8 at SS | make check-clock |
+| clock skew across the hierarchy | 100 ps | 53.9 ps at SS, 44.5 ps at FF on core_clk (the SRAM clock pins lead by design) | 73.8 / 40.6 | make check-clock |
+| flat timing across the hierarchy | no negative slack | worst setup +135.3 ps (SS, top to tile), worst hold +24.5 ps (FF, top to tile) | +111.6, +31.8 | make check-flat |
+| hand-off timing models | at most 5 ps optimistic (own check) | pessimistic at every corner: setup by 0.3 to 2.9 ps, hold by 3.4 to 14.6 ps | by 1.0 to 3.3, 3.4 to 21.8 | make check-handoff |
+| static IR drop, tile share | 0.5% | 0.256% VDD, 0.253% VSS | 0.236% / 0.236% | tile sign-off |
+| static IR drop, top share | 2.5% | 0.900% VDD, 1.228% VSS, fed at the 1.1 bumps, *estimate* | 1.197% / 1.441% | top sign-off |
+| cells and area, tile | reported | 9,728 cells synthesized, 1,642.6 um2 of cells (spares and ties 16.5) | 9,728, 1,609.7 um2 | tile sign-off |
+| cells and area, top's own | reported | 14,080 cells synthesized, 3,333.0 um2 of cells (spares and ties 122.4) | 14,080, 3,139.8 um2 | top sign-off |
+| wirelength | reported | top 171,155 um, tile 25,087 um | 164,778, 24,457 | sign-off |
+| scan chains | every chain shifts | 8 chains: 8,736 x 4, 1,415, 1,415, 1,415 and 139 flops, every bit matched; 68 spare flops at the top and 9 a tile off the chains | the same, no spares | make check-scan |
+| clock gates' pulses | each pulse due, none without cause | every pulse of the 64 sum gates a tile, the SRAM gate and the 216 counter and snapshot gates counted against those due (19 runs) | the same | make check-gates |
 | control outputs after reset | never unknown | 9 of 9 known | 9 of 9 | make check-xprop |
 | coverage, lines and branches | 90% | top 99.5% and 98.9%; tile 100% and 100% | the same | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (three level counter mutants that need 2^18 samples survive); tile 30 of 30 and 20 of 20, at a release too | top 30/30, 20/20; tile 30/30, 15/20 at a release | sign-off |
-| sign-off, cor_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS | tile sign-off |
-| sign-off, chabahar_cor | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS (1.1's top and the ECO's) | top sign-off |
+| mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 in make signoff (27 of 30 at a release, main bench only); tile 30 of 30 and 20 of 20 | top 27/30, 20/20; tile 30/30, 20/20 | sign-off |
+| sign-off, cor_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 27; release 28 | tile sign-off |
+| sign-off, chabahar_cor | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 29; release 30 | top sign-off |
 
 ## Status
 
-Closed, at commit 82aad06:
+Closed, at commit ec07e74:
 
-- Release 1.3 is signed off from one clean `make signoff
+- Release 1.4 is signed off from one clean `make signoff
   SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `cor_tile` and
-  `chabahar_cor`, the top's power goal (92.14 mW, at most 101.8) and both
-  levels' hold goal (+8.7 and +12.1 ps, at least +7.5) met, and every own
-  check passing. The release runs are recorded above.
-- The new clock gates are checked beyond the main bench: every pulse of
-  each new gate against the pulses due (`make check-gates`, 19 runs; the
-  sum gate bench is also an extra bench of the tile's sign-off), their
-  enables known after
-  reset (`make check-gates-xprop`), and each bench seen to fail on a copy
-  with a gate held open or an enable term missing (`make
-  check-selftest`).
-- The fresh review of the power plan (R5-1 to R5-10) has its cases and
-  runs in doc/design_review.rst.
+  `chabahar_cor`, the top's power goal (93.46 mW, at most 101.8) and
+  both levels' hold goal (+11.6 and +10.9 ps, at least +7.5) met, and
+  every own check passing. The release runs are recorded above.
+- Spare cells at both levels, listed by `make spares`, off the scan chains
+  (`make check-scan`, the floorplan check) and kept by every sign-off check.
+- Every timing model states a minimum period at or below the period
+  signed off, checked by `make check-handoff` at each corner.
+- Every register clock pin is at most 49.2 ps at every corner (54 ps
+  target), 32.4 ps at TT where sign-off judges it.
+- The top's mutants 30 of 30 in make signoff, with the level count bench.
+- The fresh review R6-1 to R6-13 has its cases and resolutions in
+  doc/design_review.rst.
 - CI (`make ci`) passes from a clean clone with an empty HOME: 17 of 17
-  steps at 30d7bc3 in 22 minutes on an otherwise idle machine (the top's
-  bench, coverage and mutants 12.4 of them), and 17 of 17 at 027ad6c in
-  27 minutes while a release run held 8 of the 15 cores.
+  steps at 935bb45 in 22 minutes while two sign-off runs held the
+  machine. CI leaves out the level count bench (about 10 minutes more);
+  make signoff runs it.
 
 Open:
 
@@ -143,32 +155,33 @@ Open:
   timing through the macros are estimates. Each SRAM counts with the
   specification's 3 mW whatever its activity.
 - The SRAM saving rests on the workload's short integrations; at nine
-  windows or more the block would draw about 94 mW (computed, not run).
-- Glitch power is left out (activity without cell delays).
-- The tile's slowest clock edge is 59.7 ps at TT against the kit's 60 ps
-  limit, at a sum flop driven straight from its gate.
-- The top's slow timing model gives `clk` a `minimum_period` of 985.2 ps
-  (1.2: 943.3 ps), not traced; the timer's own minimum period on the
-  hand-off views is 831.3 ps with port paths (doc/integration.rst).
-- Three of the top's drawn mutants survive the main bench (27 of 30,
-  bar 26): they sit in the level counters' last segments, which count
-  only after 2^18 samples in an integration, more than the main bench
-  gives. The level counter bench reaches them and fails on hand-made
-  copies of them, but sign-off's mutant runs cannot use a bench of the
-  counters alone.
+  windows or more the block would draw about 2 mW more (computed for
+  1.3, not run). Glitch power is left out (activity without cell
+  delays).
+- The spares were sized from a trial mapping of the strip's own logic
+  (review R6-1); a metal-only change of ECO 1's size from the spares was
+  not tried, and a change on the read mux to `s_axi_rdata` must keep its
+  logic beside it (R6-3). A spare flop taken into use is not scanned.
+- The SRAMs' clock pins read 59.2 ps at SS (41.6 at TT); they are macro
+  pins, and the 54 ps target is met at every register.
+- The models' minimum periods count each clock's own paths; the paths
+  from `core_clk` to `axi_clk` are in neither (review R6-7) and are timed
+  by sign-off with the rest.
+- At a release only the main bench counts, so the top's release figure
+  for mutants stays 27 of 30 (bar 26); the three level counter mutants
+  are caught by the level count bench in make signoff.
+- Left for a later release: the unbalanced chains (8,736 a tile column
+  against 1,415 at the top), since balancing them moves tile pins.
 - Sign-off's drc checks 129 of the top's 644 windows; the others were
-  not checked by it. The router's own final check leaves out 272
-  markers where the notch-edge pins meet the notch; sign-off's routing
-  check passes.
+  not checked by it. The router's own final check leaves out 272 markers
+  where the notch-edge pins meet the notch; sign-off's routing check
+  passes.
 - The top's LEF states its SIZE as the bounding box (LEF has no notched
   outline); its obstructions leave the notch free.
 - A clear of OVERRUN one core edge after a drop ends with OVERRUN low and
   the drop counted in DROPPED only (review R4-1); the specification
-  states it and has software read DROPPED after a clear. DROPPED's hold
-  at 0xFFFF is checked by its own bench (`make check-dropped-count`), not
-  by the top's.
-- The shadow registers are not gated; the tile's figure would not show
-  it (plan, "Power recovery in release 1.3").
+  states it. DROPPED's hold at 0xFFFF is checked by its own bench.
+- The shadow registers are not gated.
 
 The sign-off command `signoff` is the project's sign-off; it is installed
 on the machine and is not part of the repository. The team's own
@@ -180,9 +193,9 @@ versions and which of them runs each step are in tools/README.rst.
 | document | contents |
 |---|---|
 | doc/interface.rst | the specification: ports, registers (with DROPPED and OVERRUN_IRQ_EN), sample indices, windows, integrations, strobes, resets, the tile interface, the clock gates' test enable |
-| doc/plan.rst | the implementation plan: structure, sizes, floorplan, clocking, budgets, scan plan, ECO 1's method and targets, the clock gates and the power recovery of release 1.3 |
-| doc/design_review.rst | the review findings DR-1 to DR-9, later findings, the second review's cases R2-1 to R2-5, the findings on the closure and hand-off H-1 to H-6, the review of the 1.1 outline R3-1 to R3-9 with H-7 and H-8, the review of ECO 1 R4-1 to R4-12, the review of the power plan R5-1 to R5-10, and the runs that cover them |
-| doc/integration.rst | the integration notes for the chip: release 1.3's power and gated clocks, placement, pins, clocking, resets, power, scan and the hand-off views |
+| doc/plan.rst | the implementation plan: structure, sizes, floorplan, clocking, budgets, scan plan, spare cells, ECO 1's method and targets, the clock gates and the power recovery of release 1.3 |
+| doc/design_review.rst | the review findings DR-1 to DR-9, later findings, the second review's cases R2-1 to R2-5, the findings on the closure and hand-off H-1 to H-6, the review of the 1.1 outline R3-1 to R3-9 with H-7 and H-8, the review of ECO 1 R4-1 to R4-12, the review of the power plan R5-1 to R5-10, the review of the spare cells, clock slew and models R6-1 to R6-13, and the runs that cover them |
+| doc/integration.rst | the integration notes for the chip: release 1.4's spares, models and clock slew, release 1.3's power and gated clocks, placement, pins, clocking, resets, power, scan and the hand-off views |
 | runs/ | the run table (runs/index.rst) and a record of each run that decided something |
 | tools/README.rst | the team tools, their versions and which tool runs each step |
 
@@ -192,10 +205,10 @@ versions and which of them runs each step are in tools/README.rst.
 |---|---|
 | rtl/ | the SystemVerilog RTL, one module per file |
 | model/, tb/ | the reference model and the self-checking top-level bench (12 runs); tb/models holds simulation models of the SRAM macro and the kit's clock gate, which count SRAM accesses and, in the SHADOW_COUNT build, the lags' shadow clock pulses |
-| tests/ | the project's own benches: the four-state reset runs, the dropped-count bench, the clock gate benches of the lags' sums, an SRAM and the level counters (each gate's pulses against those due), and their models |
+| tests/ | the project's own benches: the four-state reset runs, the dropped-count bench, the clock gate benches of the lags' sums, an SRAM and the level counters (each gate's pulses against those due), the level count bench of the whole top (an extra bench of the top's sign-off), and their models |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | the physical flow, one Tcl script per stage, with per-level settings |
-| scripts/ | the project's own checks (floorplan, pairs, SLVT, clock, flat timing, scan, four-state, the ECO's start and exceptions) and their self-tests, the ECO's patch finder, and the power by group |
+| scripts/ | the project's own checks (floorplan, pairs, SLVT, clock, flat timing, scan, four-state, the ECO's start and exceptions) and their self-tests, the ECO's patch finder, the power by group, and the spare list and query |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | tools/ | everything that names the team's synthesis, place-and-route, simulation and equivalence tools |
 
@@ -215,6 +228,8 @@ and the ASAP7 kit under `$FLOW_HOME` and `$PDK_ROOT`.
     make signoff                         # both levels to GDS and hand-off, both sign-offs, every own check
     make check-gates check-gates-xprop   # every new clock gate's pulses against those due; their enables after reset
     make power-groups POWER_AGAINST=dir  # each level's sign-off power by group, against an earlier run's folder
+    make spares LEVEL=chabahar_cor       # the routed level's spare cells in build/LEVEL/spares.tsv
+    make spare-query LEVEL=chabahar_cor TYPE=NAND2x1 AT="120 20"   # the free spares of a type nearest a point
     make bump-sources                    # the top's supply feed points for its sign-off, from its bumps
     make signoff ECO_LEVEL=name          # with an ECO level open: its views, its own checks and its sign-off too
 
