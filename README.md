@@ -145,9 +145,10 @@ Closed, at commit ec07e74:
 - The fresh review R6-1 to R6-13 has its cases and resolutions in
   doc/design_review.rst.
 - CI (`make ci`) passes from a clean clone with an empty HOME: 17 of 17
-  steps at 935bb45 in 22 minutes while two sign-off runs held the
-  machine. CI leaves out the level count bench (about 10 minutes more);
-  make signoff runs it.
+  steps at ae4f583 in 18 minutes on an otherwise idle machine, and at
+  935bb45 in 22 minutes while two sign-off runs held the machine. CI
+  leaves out the level count bench (about 10 minutes more); make signoff
+  runs it.
 
 Open:
 
