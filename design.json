@@ -68,10 +68,10 @@
       "+test=dr4",
       "+test=dr4_offset",
       "+test=dr5",
-      "+test=resets",
+      "+test=resets,axi_reset_fate",
       "+test=gaps",
       "+test=thresh",
-      "+test=regs"
+      "+test=regs,count_copy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,6 +33,7 @@ package cor_model_pkg;
     int stop;
     int seq;
     fate_e fate;
+    bit reset_hit;
     bit computed;
     int sums[16][MAX_LAGS][2];
     int counts[64];
@@ -45,6 +46,7 @@ package cor_model_pkg;
       this.stop = start + dumps * DUMP;
       this.seq = 0;
       this.fate = RUNNING;
+      this.reset_hit = 0;
       this.computed = 0;
       this.pairs = 0;
     endfunction
@@ -166,6 +168,10 @@ package cor_model_pkg;
     int last_boundary;
     int last_control;
     int thresh_changes[$];
+    int thresh_clears[$];
+    int reset_from;
+    int reset_to;
+    int reset_clear;
     cor_integration current;
     cor_integration pending_flip;
     cor_integration fate_pending;
@@ -197,6 +203,9 @@ package cor_model_pkg;
       dumps_reg = 0;
       foreach (thresh[s]) thresh[s] = 0;
       epoch = 0;
+      reset_from = OPEN;
+      reset_to = OPEN;
+      reset_clear = OPEN;
       clear_core();
     endfunction
 
@@ -216,6 +225,7 @@ package cor_model_pkg;
       last_boundary = -1000000;
       last_control = -1000000;
       thresh_changes.delete();
+      thresh_clears.delete();
       current = null;
       pending_flip = null;
       fate_pending = null;
@@ -239,15 +249,50 @@ package cor_model_pkg;
       count_changes.delete();
     endfunction
 
-    // Core reset asserted: everything on rst_n starts over
+    // Core reset asserted: everything on rst_n starts over. An AXI reset
+    // still held carries over to the new edge count as held from before
+    // edge 0.
     function void core_reset();
+      if (reset_clear != OPEN) clear_axi_registers(-1);
+      if (reset_from != OPEN && reset_to == OPEN) reset_from = -1;
+      else reset_from = OPEN;
+      reset_to = OPEN;
       epoch++;
       clear_core();
     endfunction
 
-    // AXI reset asserted at core index 'at' (negative while the core is in reset)
-    function void axi_reset(int at);
-      if (enable || align) control_event(at, "AXI reset");
+    // AXI reset asserted at core index 'at' (negative while the core is in
+    // reset). The slave's reset is held from core edge 'from', and CTRL,
+    // DUMPS and THRESH clear two edges later. A placed reset is one that the
+    // bench puts at an exact edge near a boundary and checks itself, so it
+    // is not reported.
+    function void axi_reset(int at, int from, bit placed = 0);
+      bit running = (current != null);
+      if (at < 0) begin
+        clear_axi_registers(-1);
+        reset_from = -1;
+        reset_to = OPEN;
+        return;
+      end
+      if (!placed && (enable || align || running)) control_event(at, "AXI reset");
+      reset_from = from;
+      reset_to = OPEN;
+      reset_clear = from + 2;
+    endfunction
+
+    // AXI reset released; the slave's reset is no longer held from core
+    // edge 'to' on (negative while the core is in reset)
+    function void axi_reset_end(int to);
+      reset_to = to;
+    endfunction
+
+    function bit reset_held(int at);
+      return at >= reset_from && at < reset_to;
+    endfunction
+
+    // The sample captured at 'at' is the first requantized with THRESH 0
+    function void clear_axi_registers(int at);
+      reset_clear = OPEN;
       if (irq_en) log_change(F_IRQ_EN, at - SETTLE, at + SETTLE, 0, null);
       if (overrun_irq_en) log_change(F_OVERRUN_IRQ_EN, at - SETTLE, at + SETTLE, 0, null);
       enable = 0;
@@ -256,7 +301,7 @@ package cor_model_pkg;
       overrun_irq_en = 0;
       dumps_reg = 0;
       foreach (thresh[s]) begin
-        if (thresh[s] != 0 && at >= 0) thresh_changes.push_back(at);
+        if (thresh[s] != 0 && at >= 0) thresh_clears.push_back(at);
         thresh[s] = 0;
       end
     endfunction
@@ -332,6 +377,9 @@ package cor_model_pkg;
 
       if (at != last_index + 1) report($sformatf("sample index %0d after %0d", at, last_index));
       last_index = at;
+      if (at == reset_clear) clear_axi_registers(at);
+      if (current != null)
+        if (reset_held(at)) current.reset_hit = 1;
 
       valid_bits[0] = x_valid;
       valid_bits[1] = y_valid;
@@ -379,8 +427,12 @@ package cor_model_pkg;
       last_boundary = b;
       next_grid = b + DUMP;
 
+      // An integration in progress at any edge at which the AXI slave is
+      // held in reset is abandoned at its next boundary, even at its end.
       if (current != null) begin
-        if (b == current.stop) begin
+        if (current.reset_hit) begin
+          abandon(b);
+        end else if (b == current.stop) begin
           completed = 1;
           if (verbose) $display("model: integration %0d..%0d kept %0d", current.start, b, !ready);
           if (fate_boundary == b) fate_pending = current;
@@ -388,12 +440,7 @@ package cor_model_pkg;
           else drop(current, b);
           current = null;
         end else if (named || !enable) begin
-          if (verbose) $display("model: integration %0d..%0d abandoned at %0d", current.start, current.stop, b);
-          current.fate = ABANDONED;
-          abandoned_count++;
-          if (!abandoned) log_change(F_ABANDONED, b - GUARD, b + GUARD, 1, null);
-          abandoned = 1;
-          current = null;
+          abandon(b);
         end
       end
 
@@ -401,6 +448,7 @@ package cor_model_pkg;
       if (current == null) begin
         if (enable && (!align || named || completed)) begin
           current = new(epoch, b, dumps_reg + 1);
+          current.reset_hit = reset_held(b);
           integrations.push_back(current);
         end
       end
@@ -410,6 +458,15 @@ package cor_model_pkg;
       if (verbose)
         $display("model: boundary %0d named %0d moved %0d, running %0d..%0d", b, named, moved,
                  running_start(), running_start() + running_dumps() * DUMP);
+    endfunction
+
+    function void abandon(int b);
+      if (verbose) $display("model: integration %0d..%0d abandoned at %0d", current.start, current.stop, b);
+      current.fate = ABANDONED;
+      abandoned_count++;
+      if (!abandoned) log_change(F_ABANDONED, b - GUARD, b + GUARD, 1, null);
+      abandoned = 1;
+      current = null;
     endfunction
 
     function void keep(cor_integration rec, int b);
@@ -572,6 +629,11 @@ package cor_model_pkg;
         if (thresh_changes[i] >= rec.start - lags - 3 - GUARD && thresh_changes[i] <= rec.stop + 3 + GUARD)
           report($sformatf("threshold changed at %0d inside integration %0d..%0d",
                            thresh_changes[i], rec.start, rec.stop));
+      // the X samples run from the start - (LAGS + 2) to the end + 2
+      foreach (thresh_clears[i])
+        if (thresh_clears[i] > rec.start - lags - 2 && thresh_clears[i] <= rec.stop + 2)
+          report($sformatf("THRESH cleared by an AXI reset at %0d inside integration %0d..%0d",
+                           thresh_clears[i], rec.start, rec.stop));
 
       // Work on local copies: class members in the inner loop are slow in Verilator
       first = rec.start - (lags + 3);

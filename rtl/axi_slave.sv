@@ -1,12 +1,12 @@
 // AXI4-Lite slave with the register map of the core.
 // It serves one transfer at a time. A read address is taken whenever the
 // slave is idle, and a write is let in one cycle after both of its valids are
-// seen with no read waiting, so a read always goes first. Every port is
-// driven and sampled by registers on axi_clk, and the core state it shows
-// comes over ordinary timed paths from core registers. When rst_n falls
-// (core_rst_n, synchronized to axi_clk) the slave takes no new transfer,
-// and once no accepted access still needs the core it raises core_quiet,
-// which lets the core enter reset.
+// seen with no read waiting, so a read that arrives in that cycle waits for
+// the write. Every port is driven and sampled by registers on axi_clk, and
+// the core state it shows comes over ordinary timed paths from core
+// registers. When rst_n falls (core_rst_n, synchronized to axi_clk) the
+// slave takes no new transfer, and once no accepted access still needs the
+// core it raises core_quiet, which lets the core enter reset.
 module axi_slave (
   input  logic          clk,
   input  logic          rst_n,

@@ -101,6 +101,7 @@ module chabahar_cor (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .integ_strobe  (integ_strobe),
+    .axi_reset     (~axi_sync_rst_n),
     .enable        (enable),
     .align         (align),
     .dumps         (dumps),

@@ -9,10 +9,19 @@
 // input registers captured at the same edge. One edge later the fate logic
 // acts and ctl_req carries the control of that sample, level with the
 // requantizer registers.
+//
+// An AXI reset clears THRESH while the core runs, so no integration that
+// holds a sample requantized against the cleared thresholds is delivered:
+// one that is in progress at any core edge while the AXI slave is held in
+// reset, its own last boundary included, is abandoned at that boundary.
+// The slave's reset comes one AXI cycle ahead of the registers it clears,
+// which covers the X samples that the lags pair with the window's last
+// Y samples, up to the boundary plus two.
 module integration_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        integ_strobe,
+  input  logic        axi_reset,
   input  logic        enable,
   input  logic        align,
   input  logic [13:0] dumps,
@@ -105,6 +114,22 @@ module integration_ctrl (
     boundary_named <= named;
   end
 
+  // An AXI reset seen since the boundary that started the running
+  // integration, up to the edge before this one; with axi_reset itself it
+  // covers every edge of the integration through its boundary.
+  logic reset_seen;
+  logic reset_hit;
+
+  assign reset_hit = reset_seen | axi_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b0;
+    end else begin
+      reset_seen <= axi_reset | (reset_seen & ~boundary);
+    end
+  end
+
   // Fate of the running integration at this boundary
   logic [13:0] windows_left;
   logic        first_window;
@@ -116,10 +141,10 @@ module integration_ctrl (
   logic        window_used;
   logic [1:0]  window_mode;
 
-  assign complete = busy & (windows_left == 14'd0) & on_schedule;
+  assign complete = busy & ~reset_hit & (windows_left == 14'd0) & on_schedule;
   assign keep = complete & ~ready;
   assign drop = complete & ready;
-  assign abandon = busy & ~complete & (boundary_named | ~enable);
+  assign abandon = busy & ~complete & (reset_hit | boundary_named | ~enable);
   assign start = (~busy | complete | abandon) & enable & (~align | boundary_named | complete);
   assign window_used = busy & ~abandon & ~drop;
   assign window_mode = window_used ? (first_window ? MODE_FIRST : MODE_ADD) : MODE_DISCARD;

@@ -4,11 +4,12 @@
 // restart at the sample that starts an integration, and the sample that ends
 // a kept one copies them into the snapshot bank, whose clock is gated.
 //
-// A 25-bit increment is too deep for the period, so each counter is cut into
-// segments of at most 9 bits. A segment's carry is registered and the next
-// segment adds it one cycle later, with its clear and snapshot delayed by
-// the same cycle, so segment j always holds the samples taken up to j cycles
-// before. The segments of one snapshot therefore land on successive cycles.
+// Each counter is cut into segments of at most 9 bits, each behind a clock
+// gate of its own, so that the upper segments are clocked only when the
+// count reaches them. A segment counts in the cycle in which the sample
+// counts and every segment below it holds all ones, so the whole count
+// steps at one edge, and the snapshot copies all 25 bits of every counter
+// at one edge.
 module level_counters (
   input  logic          clk,
   input  logic          rst_n,
@@ -23,11 +24,10 @@ module level_counters (
   localparam int SEGMENT = 9;
   localparam int SEGMENTS = (BITS + SEGMENT - 1) / SEGMENT;
 
-  // Level decode, one stage ahead of the counters
-  logic [63:0]         hit;
-  logic [SEGMENTS-1:0] clear_stage;
-  logic [SEGMENTS-1:0] snap_stage;
-  logic [SEGMENTS-2:0][63:0] carry;
+  // Level decode, restart and snapshot, one stage ahead of the counters
+  logic [63:0] hit;
+  logic        restart;
+  logic        snap;
 
   for (genvar s = 0; s < 8; s++) begin : g_decode
     for (genvar p = 0; p < 2; p++) begin : g_part
@@ -41,27 +41,30 @@ module level_counters (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_stage <= '0;
-      snap_stage <= '0;
+      restart <= 1'b0;
+      snap <= 1'b0;
     end else begin
-      clear_stage <= {clear_stage[SEGMENTS-2:0], count_clear};
-      snap_stage <= {snap_stage[SEGMENTS-2:0], count_snap};
+      restart <= count_clear;
+      snap <= count_snap;
     end
   end
 
-  // Counter segments and their snapshot, a clock gate for each segment of
-  // each stream's eight counters
+  // step[j][i]: counter i counts into segment j in this cycle.
+  // full[j][i]: segment j of counter i holds all ones.
+  logic [SEGMENTS-1:0][63:0] step;
+  logic [SEGMENTS-1:0][63:0] full;
+  logic [63:0][BITS-1:0]     count_value;
+
+  assign step[0] = hit;
+
   for (genvar j = 0; j < SEGMENTS; j++) begin : g_segment
     localparam int LOW = SEGMENT * j;
     localparam int WIDTH = (BITS - LOW < SEGMENT) ? BITS - LOW : SEGMENT;
 
-    logic [63:0]            carry_in;
     logic [63:0][WIDTH-1:0] count;
 
-    if (j == 0) begin : g_first
-      assign carry_in = hit;
-    end else begin : g_next
-      assign carry_in = carry[j-1];
+    if (j > 0) begin : g_step
+      assign step[j] = step[j-1] & full[j-1];
     end
 
     for (genvar i = 0; i < 64; i++) begin : g_count
@@ -72,51 +75,44 @@ module level_counters (
 
       clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (!rst_n | clear_stage[j] | carry_in[i]),
+        .enable      (!rst_n | restart | step[j][i]),
         .test_enable (scan_en),
         .gclk        (count_clk)
       );
 
+      // The restarting sample counts into the first segment only.
       always_ff @(posedge count_clk) begin
         if (!rst_n) begin
           count[i] <= '0;
-        end else if (clear_stage[j]) begin
-          count[i] <= WIDTH'(carry_in[i]);
+        end else if (restart) begin
+          count[i] <= (j == 0) ? WIDTH'(hit[i]) : '0;
         end else begin
           count[i] <= count[i] + 1'b1;
         end
       end
 
-      if (j < SEGMENTS - 1) begin : g_carry
-        always_ff @(posedge clk) begin
-          if (!rst_n || clear_stage[j]) begin
-            carry[j][i] <= 1'b0;
-          end else begin
-            carry[j][i] <= carry_in[i] & (&count[i]);
-          end
-        end
-      end
+      assign full[j][i] = &count[i];
+      assign count_value[i][LOW +: WIDTH] = count[i];
+    end
+  end
+
+  // Snapshot bank, a clock gate for each stream's eight counters
+  for (genvar s = 0; s < 8; s++) begin : g_snap
+    logic                 snap_clk;
+    logic [7:0][BITS-1:0] bank;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (snap),
+      .test_enable (scan_en),
+      .gclk        (snap_clk)
+    );
+
+    always_ff @(posedge snap_clk) begin
+      bank <= count_value[8*s +: 8];
     end
 
-    for (genvar s = 0; s < 8; s++) begin : g_snap
-      logic                  snap_clk;
-      logic [7:0][WIDTH-1:0] bank;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (snap_stage[j]),
-        .test_enable (scan_en),
-        .gclk        (snap_clk)
-      );
-
-      always_ff @(posedge snap_clk) begin
-        bank <= count[8*s +: 8];
-      end
-
-      for (genvar c = 0; c < 8; c++) begin : g_word
-        assign counts[BITS*(8*s + c) + LOW +: WIDTH] = bank[c];
-      end
-    end
+    assign counts[BITS*8*s +: BITS*8] = bank;
   end
 
 endmodule

@@ -454,11 +454,11 @@ def gates_cases():
     sram_open = damage("sram_256x64.gate_open.sv",
                        substitute(sram, r"(\.enable\s*\()[^)]*(\),)", r"\g<1>1'b1\2"))
     no_reset = damage("level_counters.no_reset_term.sv",
-                      substitute(counters, r"\.enable      \(!rst_n \| clear_stage\[j\] \| carry_in\[i\]\),",
-                                 ".enable      (clear_stage[j] | carry_in[i]),"))
+                      substitute(counters, r"\.enable      \(!rst_n \| restart \| step\[j\]\[i\]\),",
+                                 ".enable      (restart | step[j][i]),"))
     snap_restart = damage("level_counters.snap_on_restart.sv",
-                          substitute(counters, r"\.enable      \(snap_stage\[j\]\),",
-                                     ".enable      (snap_stage[j] | count_clear),"))
+                          substitute(counters, r"\.enable      \(snap\),",
+                                     ".enable      (snap | restart),"))
     models = ["tests/models/gate_activity.sv", "tests/models/ICGx1_ASAP7_75t_R.sv"]
     tile_rtl = os.environ.get("TILE_RTL", "").split()
     if not tile_rtl:

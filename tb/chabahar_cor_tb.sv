@@ -252,6 +252,9 @@ module chabahar_cor_tb;
 
   int unsigned rng_state;
   int valid_pct[8];
+  int odd_window_pct = 100;
+  int window_base = 0;
+  int sample_span = 0;
   int y_mode[4];
   int y_source[4];
   int y_lag[4];
@@ -270,6 +273,21 @@ module chabahar_cor_tb;
     rng_state ^= rng_state >> 17;
     rng_state ^= rng_state << 5;
     return rng_state;
+  endfunction
+
+  // Below 100, odd_window_pct replaces every stream's valid_pct in every
+  // second window, the windows that start at window_base + DUMP,
+  // window_base + 3 * DUMP and so on.
+  function automatic int stream_pct(int s, int at);
+    if (odd_window_pct < 100 && at >= window_base && ((at - window_base) / DUMP) % 2 == 1)
+      return odd_window_pct;
+    return valid_pct[s];
+  endfunction
+
+  // uniform in -sample_span to sample_span
+  function automatic logic [7:0] spanned();
+    int width = 2 * sample_span + 1;
+    return 8'(int'(rnd() % width) - sample_span);
   endfunction
 
   function automatic logic [7:0] negate(logic [7:0] value);
@@ -324,12 +342,16 @@ module chabahar_cor_tb;
       word = rnd();
       ring_re[r][ring_head] = word[7:0];
       ring_im[r][ring_head] = word[15:8];
+      if (sample_span > 0) begin
+        ring_re[r][ring_head] = spanned();
+        ring_im[r][ring_head] = spanned();
+      end
     end
     slot = (ring_head - LEAD + RING) % RING;
     for (int r = 0; r < 4; r++) begin
       x_re[8*r +: 8] = ring_re[r][slot];
       x_im[8*r +: 8] = ring_im[r][slot];
-      x_valid[r] = (rnd() % 100) < valid_pct[r];
+      x_valid[r] = (rnd() % 100) < stream_pct(r, next);
     end
     for (int c = 0; c < 4; c++) begin
       word = rnd();
@@ -346,9 +368,13 @@ module chabahar_cor_tb;
         default: begin
           y_re[8*c +: 8] = word[7:0];
           y_im[8*c +: 8] = word[15:8];
+          if (sample_span > 0) begin
+            y_re[8*c +: 8] = spanned();
+            y_im[8*c +: 8] = spanned();
+          end
         end
       endcase
-      y_valid[c] = (rnd() % 100) < valid_pct[4 + c];
+      y_valid[c] = (rnd() % 100) < stream_pct(4 + c, next);
     end
 
     // held components
@@ -398,14 +424,21 @@ module chabahar_cor_tb;
     core_live = 1;
   endtask
 
-  task automatic axi_reset_assert();
+  // The slave's reset is held from the second axi_clk edge after the pin
+  // falls up to the second edge after it rises. A placed reset is one that
+  // the test puts near a boundary on purpose and checks itself.
+  task automatic axi_reset_assert(input bit placed = 0);
+    int from = now_index() + (axi_clk === 1'b1 ? 4 : 3);
     axi_rst_n = 0;
-    model.axi_reset(core_live ? now_index() : -1);
+    model.axi_reset(core_live ? now_index() : -1, from, placed);
   endtask
 
-  task automatic axi_reset_release();
-    late();
+  task automatic axi_reset_release(input bit at_once = 0);
+    int to;
+    if (!at_once) late();
+    to = now_index() + (axi_clk === 1'b1 ? 4 : 3);
     axi_rst_n = 1;
+    model.axi_reset_end(core_live ? to : -1);
   endtask
 
   // axi_rst_n alone on an idle bus, low for nine axi_clk edges. The pin
@@ -555,8 +588,10 @@ module chabahar_cor_tb;
       addr.push_back(A_BUFFER + 4 * (i * step + i % step));
     end
     do_read_words(addr, 1, cycles);
-    note($sformatf("result %0d: integration %0d..%0d (N = %0d), irq %0d cycles after the end, %0d reads in %0d axi_clk cycles",
-                   seq_value, rec.start, rec.stop, rec.dumps, irq_rise_at - rec.stop, addr.size(), cycles));
+    note($sformatf("result %0d: integration %0d..%0d (N = %0d), %s, %0d reads in %0d axi_clk cycles",
+                   seq_value, rec.start, rec.stop, rec.dumps,
+                   irq_rise_at > rec.stop ? $sformatf("irq %0d cycles after the end", irq_rise_at - rec.stop) : "no irq",
+                   addr.size(), cycles));
   endtask
 
   task automatic wait_irq(input int limit, output int at);
@@ -1665,6 +1700,7 @@ module chabahar_cor_tb;
     // axi_rst_n alone with OVERRUN set: OVERRUN and DROPPED stay, both
     // enables fall, and irq stays low until OVERRUN_IRQ_EN is written back
     wait_quiet();
+    rec = model.current;
     axi_reset_idle();
     reg_expect(A_CTRL, 0);
     reg_expect(A_DROPPED, 1);
@@ -1676,11 +1712,24 @@ module chabahar_cor_tb;
     end
     irq_write(A_CTRL, OVERRUN_IRQ_EN, 1);
 
+    // the integration that ran through the reset ends abandoned
+    if (rec == null) begin
+      fail("no integration ran through the AXI reset");
+    end else begin
+      wait_index(rec.stop + GUARD + 16);
+      if (rec.fate != ABANDONED)
+        fail($sformatf("the model gave the integration %0d..%0d fate %s, not abandoned", rec.start,
+                       rec.stop, rec.fate.name()));
+      reg_expect(A_DROPPED, 1);
+      reg_expect(A_STATUS, 32'h7);
+    end
+
     // axi_rst_n alone inside the last window of an integration of N = 1,
-    // with READY held. ENABLE falls, but the next boundary is the scheduled
-    // end, so rule 1 drops the integration there instead of abandoning it.
+    // with READY held. The next boundary is the scheduled end, and the
+    // integration is abandoned there, neither kept nor dropped, because
+    // its last samples were requantized at THRESH 0.
     if (model.running_start() >= 0) pass_end();
-    irq_write(A_STATUS, 32'h2, 0);
+    irq_write(A_STATUS, 32'h6, 0);
     reg_read(A_DROPPED, count);
     reg_write(A_DUMPS, 0);
     reg_write(A_CTRL, ENABLE);
@@ -1694,12 +1743,332 @@ module chabahar_cor_tb;
       fail($sformatf("the next boundary %0d is not the scheduled end %0d", model.next_boundary(), stop));
     axi_reset_idle();
     wait_index(stop + GUARD + 16);
-    if (rec.fate != DROPPED)
-      fail($sformatf("the model gave the integration %0d..%0d fate %s, not a drop", rec.start, rec.stop,
-                     rec.fate.name()));
-    reg_expect(A_DROPPED, count + 1);
-    reg_expect(A_STATUS, 32'h3);
+    if (rec.fate != ABANDONED)
+      fail($sformatf("the model gave the integration %0d..%0d fate %s, not abandoned", rec.start,
+                     rec.stop, rec.fate.name()));
+    reg_expect(A_DROPPED, count);
+    reg_expect(A_STATUS, 32'h5);
     reg_expect(A_CTRL, 0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // COUNT at the copy
+
+  function automatic string from_b(int offset);
+    return $sformatf("b %s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // True when core edge 'at' is also an axi_clk edge
+  function automatic bit axi_edge(int at);
+    return (at + core_base) % 2 == 0;
+  endfunction
+
+  // A burst of COUNT reads across the end b of the running integration,
+  // which is kept there, with its first AR handshake 'shift' axi_clk cycles
+  // later than the plain burst. Each read must return the count of the
+  // integration before when its data edge is at or before core edge b + 3,
+  // and the count of the one that ends at b from b + 4 on, never a mix.
+  // offsets returns each AR handshake's edge, counted from b.
+  task automatic count_across(input int words[$], input int shift, output int offsets[$]);
+    cor_integration older, newer;
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+    logic [1:0] resp[$];
+    int edge_at[$];
+    int flags[$];
+    int b, cycles;
+    offsets.delete();
+    older = model.kept_with_seq(model.seq);
+    newer = model.current;
+    if (older == null || newer == null) begin
+      fail("no kept result and running integration to read COUNT across");
+      return;
+    end
+    b = newer.stop;
+    if (model.ready || newer.dumps != 1 || older.stop != newer.start)
+      fail($sformatf("integration %0d..%0d does not follow the kept %0d..%0d with READY low", newer.start, b,
+                     older.start, older.stop));
+    foreach (words[i]) addr.push_back(A_COUNT + 4 * words[i]);
+
+    wait_index(b - 8 + 2 * shift);
+    master.read_burst(addr, data, resp, edge_at, flags, cycles);
+    wait_index(b + 4);
+    if (newer.fate != KEPT) fail($sformatf("the integration that ends at %0d was not kept", b));
+
+    foreach (addr[i]) begin
+      int handshake, data_edge;
+      logic [31:0] old_count, new_count, expected;
+      check_read(addr[i], data[i], resp[i], edge_at[i], flags[i]);
+      if (flags[i] != 0) begin
+        fail($sformatf("read %0d of COUNT across the copy at %0d lost", i, b));
+        continue;
+      end
+      handshake = edge_at[i] - core_base - b;
+      data_edge = handshake + 2;
+      old_count = model.count_word(older, words[i]);
+      new_count = model.count_word(newer, words[i]);
+      expected = (data_edge <= 3) ? old_count : new_count;
+      if (words[i] == 1 && (old_count ^ new_count) < 32'h200)
+        fail($sformatf("COUNT[1] goes from %h to %h at %0d, the same above bit 8", old_count, new_count, b));
+      if (data[i] !== expected)
+        fail($sformatf("%s read %h with its AR handshake at %s (data edge %s) for the copy at b = %0d, expected %h (old %h, new %h)",
+                       describe(addr[i]), data[i], from_b(handshake), from_b(data_edge), b, expected,
+                       old_count, new_count));
+      offsets.push_back(handshake);
+    end
+  endtask
+
+  // The counts of two integrations in a row differ from bit 9 up: every
+  // stream is valid in each sample of one window and in 30% of the next,
+  // and stream 0 holds +3 in its real part and -3 in its imaginary part.
+  // Each integration is kept, and COUNT[1] is read with its AR handshake at
+  // every axi_clk edge from b - 4 to b + 8 around the ends. At first each
+  // end b falls between two axi_clk edges. A strobe then moves the
+  // boundaries to odd indices, which puts each end on an axi_clk edge, and
+  // last a core reset with edge 0 on the other phase of axi_clk does the
+  // same for ends at multiples of DUMP.
+  task automatic run_count_copy();
+    cor_integration rec;
+    int thresholds[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int others[3][$] = '{'{9, 33, 63}, '{63, 9, 33}, '{33, 63, 9}};
+    stim_random();
+    stim_hold(0, 0, 8'sd90);
+    stim_hold(0, 1, -8'sd90);
+    odd_window_pct = 30;
+    bring_up();
+    write_thresholds(thresholds);
+    reg_write(A_DUMPS, 0);
+    reg_write(A_CTRL, ENABLE | IRQ_EN);
+
+    for (int block = 0; block < 3; block++) begin
+      int offsets[$];
+      bit seen[int];
+      int b = 0;
+      int last_old = -DUMP;
+      int first_new = DUMP;
+      // The strobe names an odd index clear of the readout of the end
+      // before it.
+      if (block == 1) begin
+        int named = running_end() + 601;
+        strobe_at(named - STROBE);
+        window_base = named;
+        deliver(0, 16, rec);
+      end
+      if (block == 2) begin
+        core_reset_in_dump(20, 1);
+        window_base = 0;
+      end
+      deliver(0, 16, rec);
+
+      // COUNT[1] at every edge, then other words
+      for (int pass = 0; pass < 6; pass++) begin
+        b = running_end();
+        if (pass < 3) count_across('{1, 1, 1}, pass, offsets);
+        else count_across(others[pass - 3], pass - 3, offsets);
+        foreach (offsets[i]) begin
+          if (pass < 3) seen[offsets[i]] = 1;
+          if (offsets[i] + 2 <= 3 && offsets[i] + 2 > last_old) last_old = offsets[i] + 2;
+          if (offsets[i] + 2 > 3 && offsets[i] + 2 < first_new) first_new = offsets[i] + 2;
+        end
+        deliver(0, 16, rec);
+        if (rec != null && rec.stop != b) fail($sformatf("result ends at %0d, not %0d", rec.stop, b));
+      end
+
+      for (int offset = -4; offset <= 8; offset++)
+        if (axi_edge(b + offset) && !seen.exists(offset))
+          fail($sformatf("no read of COUNT[1] with its AR handshake at %s", from_b(offset)));
+      note($sformatf("ends at %s indices: COUNT read the old counts up to data edge %s and the new ones from %s",
+                     b % 2 ? "odd" : "even", from_b(last_old), from_b(first_new)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AXI reset against the integration fate
+
+  // The registers that an AXI reset clears, for integrations of N = 1 at
+  // T = 40. The release and the clear change nothing when the cases before
+  // went as expected.
+  task automatic fate_setup();
+    int thresholds[8] = '{40, 40, 40, 40, 40, 40, 40, 40};
+    release_result();
+    reg_write(A_STATUS, 32'h6);
+    write_thresholds(thresholds);
+    reg_write(A_DUMPS, 0);
+    reg_write(A_CTRL, ENABLE);
+  endtask
+
+  // No integration runs, and the flip of the last one would have come
+  task automatic wait_settled();
+    while (model.running_start() >= 0) @(negedge clk);
+    wait_index(model.last_boundary + FLIP_LIMIT + FLIP_SLACK);
+  endtask
+
+  // An integration that no AXI reset has held, once it has started
+  task automatic wait_clean_start(output cor_integration rec);
+    forever begin
+      @(negedge clk);
+      rec = model.current;
+      if (rec != null)
+        if (!rec.reset_hit) break;
+    end
+    wait_index(rec.start + GUARD + 16);
+  endtask
+
+  // axi_rst_n low for 20 cycles, placed so that the slave's reset is held
+  // from core edge 'from'. The pin falls in the cycle before the axi_clk
+  // edge from - 2.
+  task automatic axi_reset_placed(input int from);
+    wait_index(from - 3);
+    if (now_index() != from - 3 || axi_clk !== 1'b0) begin
+      fail($sformatf("an AXI reset cannot be held from core edge %0d (now at %0d)", from, now_index()));
+      return;
+    end
+    axi_reset_assert(1);
+    wait_cycles(20);
+    axi_reset_release();
+  endtask
+
+  // Counts of a kept result at T = 40 with every component within -39..39
+  function automatic void check_low_levels(cor_integration rec);
+    for (int s = 0; s < 8; s++)
+      for (int part = 0; part < 2; part++) begin
+        int base = 8 * s + 4 * part;
+        if (rec.counts[base + 1] + rec.counts[base + 3] != 0 || rec.counts[base] + rec.counts[base + 2] != DUMP)
+          fail($sformatf("integration %0d..%0d counts %0d, %0d, %0d, %0d for stream %0d part %0d, not 1024 samples at T = 40",
+                         rec.start, rec.stop, rec.counts[base], rec.counts[base + 1], rec.counts[base + 2],
+                         rec.counts[base + 3], s, part));
+      end
+  endfunction
+
+  // An AXI reset held from b + offset, for the integration that ends at b
+  // with READY low. At b or before it is abandoned, after b it is decided
+  // as usual (kept). The integration that starts at b is held too and is
+  // abandoned at b + 1024.
+  task automatic reset_near_end(input int offset, input int words);
+    cor_integration rec, got;
+    logic [31:0] seq, count, status;
+    bit kept = offset > 0;
+    int b;
+    wait_settled();
+    fate_setup();
+    wait_clean_start(rec);
+    b = rec.stop;
+    reg_expect(A_STATUS, 32'h8);
+    reg_read(A_SEQ, seq);
+    reg_read(A_DROPPED, count);
+
+    axi_reset_placed(b + offset);
+
+    // STATUS is polled through the flip window, so that a flip is seen in time
+    while (now_index() < b + FLIP_LIMIT) begin
+      wait_cycles(100);
+      reg_read(A_STATUS, status);
+    end
+    wait_index(b + FLIP_LIMIT + FLIP_SLACK + 8);
+    note($sformatf("AXI reset held from %s: integration %0d..%0d %s", from_b(offset), rec.start, b,
+                   rec.fate.name()));
+    if (rec.fate != (kept ? KEPT : ABANDONED))
+      fail($sformatf("the model gave the integration %0d..%0d fate %s", rec.start, b, rec.fate.name()));
+    reg_expect(A_SEQ, seq + kept);
+    reg_expect(A_DROPPED, count);
+    reg_expect(A_STATUS, kept ? 32'h9 : 32'hC);
+    reg_expect(A_CTRL, 0);
+    if (!kept) return;
+
+    read_result(1, words, got);
+    if (got != rec) fail($sformatf("the result read is not integration %0d..%0d", rec.start, b));
+    else check_low_levels(rec);
+    release_result();
+  endtask
+
+  // An AXI reset held from s + offset, with offset 0 or -1, while ENABLE is
+  // still high at s: the integration that starts at s is held at its own
+  // start and is abandoned at its scheduled end.
+  task automatic reset_at_start(input int offset);
+    cor_integration rec;
+    logic [31:0] seq, count;
+    int s;
+    wait_settled();
+    fate_setup();
+    reg_read(A_SEQ, seq);
+    reg_read(A_DROPPED, count);
+    s = model.next_boundary();
+
+    axi_reset_placed(s + offset);
+    wait_index(s + GUARD + 16);
+    rec = model.current;
+    if (rec == null) begin
+      fail($sformatf("no integration started at %0d", s));
+      return;
+    end
+    if (rec.start != s) fail($sformatf("the integration started at %0d, not %0d", rec.start, s));
+    reg_expect(A_STATUS, 32'h8);
+
+    wait_index(rec.stop + FLIP_LIMIT + FLIP_SLACK + 8);
+    note($sformatf("AXI reset held from s %s %0d: integration %0d..%0d %s", offset < 0 ? "-" : "+",
+                   offset < 0 ? -offset : offset, rec.start, rec.stop, rec.fate.name()));
+    if (rec.fate != ABANDONED)
+      fail($sformatf("the model gave the integration %0d..%0d fate %s", rec.start, rec.stop, rec.fate.name()));
+    reg_expect(A_SEQ, seq);
+    reg_expect(A_DROPPED, count);
+    reg_expect(A_STATUS, 32'h4);
+  endtask
+
+  // Every component uniform in -39..39, so at T = 40 only +1 and -1 occur
+  // and at THRESH 0 only +3 and -3. The first result flips and is released,
+  // and the AXI reset comes in the last window of the next integration.
+  task automatic run_axi_reset_fate();
+    cor_integration first, rec;
+    logic [31:0] status, data;
+    int counts[4];
+    stim_random();
+    sample_span = 39;
+    bring_up();
+    fate_setup();
+
+    // result 1024..2048, read and released at about 2600
+    wait_index(2 * DUMP + 400);
+    do reg_read(A_STATUS, status);
+    while (status[0] !== 1'b1 && now_index() < 2 * DUMP + FLIP_LIMIT + FLIP_SLACK);
+    read_result(0, 4, first);
+    release_result();
+    rec = model.current;
+    if (first == null || first.start != DUMP || rec == null || rec.start != 2 * DUMP || now_index() >= 2681) begin
+      fail("the first result was not released ahead of the AXI reset");
+      return;
+    end
+
+    wait_index(2681);
+    axi_reset_assert();
+    wait_index(2719);
+    axi_reset_release(1);
+
+    // 2048..3072 is abandoned at its scheduled end, and COUNT keeps the first result
+    wait_index(3 * DUMP + FLIP_LIMIT + FLIP_SLACK + 8);
+    if (rec.fate != ABANDONED)
+      fail($sformatf("the model gave the integration %0d..%0d fate %s", rec.start, rec.stop, rec.fate.name()));
+    reg_expect(A_SEQ, 1);
+    reg_expect(A_STATUS, 32'h4);
+    reg_expect(A_DROPPED, 0);
+    reg_expect(A_CTRL, 0);
+    for (int code = 0; code < 4; code++) begin
+      reg_read(A_COUNT + 4 * code, data);
+      counts[code] = data;
+    end
+    note($sformatf("COUNT of stream 0, real part, codes 00 to 11: %0d, %0d, %0d, %0d", counts[0], counts[1],
+                   counts[2], counts[3]));
+
+    // the reset's second axi_clk edge at b - 1, b + 1 and across a start
+    reset_near_end(-1, 0);
+    reset_near_end(1, 1024);
+    reset_at_start(-1);
+
+    // at b and b + 2 and at a start, with core edge 0 on the other phase
+    core_reset_in_dump(20, 1);
+    reset_near_end(0, 0);
+    reset_near_end(2, 256);
+    reset_at_start(0);
+    if (model.count_fate(DROPPED) != 0) fail("the test expected no dropped integration");
   endtask
 
   // Valid gaps at N = 1, then one integration of 128 dumps. In that one
@@ -1938,6 +2307,38 @@ module chabahar_cor_tb;
     reg_expect(A_STATUS, 32'hB);
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "dr1": run_dr1(0);
+      "dr1_strobe": run_dr1(1);
+      "dr2": run_dr2();
+      "dr3": run_dr3();
+      "dr4": run_dr4();
+      "dr4_offset": run_dr4_offset();
+      "dr5": run_dr5();
+      "resets": run_resets();
+      "count_copy": run_count_copy();
+      "axi_reset_fate": run_axi_reset_fate();
+      "gaps": run_gaps();
+      "thresh": run_thresh();
+      "regs": run_regs();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Both resets asserted together on a quiet bus, and the stimulus back to
+  // its defaults, so that the next test starts from its own bring-up
+  task automatic restart();
+    wait_quiet();
+    axi_reset_assert();
+    core_reset_assert();
+    stim_random();
+    odd_window_pct = 100;
+    window_base = 0;
+    sample_span = 0;
+  endtask
+
   // ---------------------------------------------------------------------
   // Main
 
@@ -1983,21 +2384,22 @@ module chabahar_cor_tb;
     chain_faults = chain.self_check(seed);
     if (chain_faults != 0) fail($sformatf("chain byte order self-check: %0d faults", chain_faults));
 
-    case (test_name)
-      "workload": run_workload();
-      "dr1": run_dr1(0);
-      "dr1_strobe": run_dr1(1);
-      "dr2": run_dr2();
-      "dr3": run_dr3();
-      "dr4": run_dr4();
-      "dr4_offset": run_dr4_offset();
-      "dr5": run_dr5();
-      "resets": run_resets();
-      "gaps": run_gaps();
-      "thresh": run_thresh();
-      "regs": run_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests one after the other, each from
+    // both resets, so that related tests share one run of the bench.
+    begin
+      string part = "";
+      int runs = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (runs > 0) restart();
+          run_test(part);
+          runs++;
+          part = "";
+        end else begin
+          part = {part, test_name[i]};
+        end
+      end
+    end
     finish_run();
   end
 endmodule

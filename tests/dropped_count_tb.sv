@@ -32,6 +32,7 @@ module dropped_count_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .integ_strobe  (1'b0),
+    .axi_reset     (1'b0),
     .enable        (1'b1),
     .align         (1'b0),
     .dumps         (14'd0),

@@ -62,9 +62,11 @@ module level_counters_tb;
   int count_errors = 0;
   int edges = 0;
 
-  function automatic void fail(string text);
+  // Only the first 20 failures are shown, and past them those that the
+  // caller marks shown, so that a late kind of failure still shows.
+  function automatic void fail(string text, bit shown = 0);
     errors++;
-    if (errors <= 20) $display("FAIL level_counters %s (edge %0d): %s", test_name, edges, text);
+    if (errors <= 20 || shown) $display("FAIL level_counters %s (edge %0d): %s", test_name, edges, text);
   endfunction
 
   function automatic int unsigned rnd();
@@ -95,10 +97,6 @@ module level_counters_tb;
 
   function automatic int width_of(int j);
     return j < SEGMENTS - 1 ? SEGMENT : TOP_WIDTH;
-  endfunction
-
-  function automatic int segment_of(int count, int j);
-    return (count >> (SEGMENT * j)) & ((1 << width_of(j)) - 1);
   endfunction
 
   // ---------------------------------------------------------------------
@@ -204,9 +202,9 @@ module level_counters_tb;
     end
   endtask
 
-  // until the snapshot under way has landed in every segment
+  // until the snapshot under way is in the bank and has been compared
   task automatic settle();
-    idle(SEGMENTS + 2);
+    idle(5);
   endtask
 
   task automatic start();
@@ -218,13 +216,17 @@ module level_counters_tb;
   // Reference counts, snapshot bank and pulses due
 
   // C(n), each counter's count of valid samples since the last restart
-  // through sample n, as segment j holds it j cycles later
+  // through sample n, as the counters hold it after edge n + 1
   int count_ref[RING][COUNTERS];
   bit count_known[RING][COUNTERS];
 
+  // the bank since its last load, and as it stood before that load
   logic [1599:0] bank_expected = '0;
   logic [1599:0] bank_mask = '0;
-  int            bank_sample[SEGMENTS];
+  int            bank_sample = -1;
+  logic [1599:0] prior_expected = '0;
+  logic [1599:0] prior_mask = '0;
+  logic [1599:0] counts_last;
   int            last_reset = -1000;
 
   // figures of the run
@@ -242,16 +244,17 @@ module level_counters_tb;
   int snapshots_whole = 0;
   int largest_snapped = 0;
   int compare_cycles = 0;
+  int words_moved = 0;
+  int mixed_words = 0;
 
   initial begin
     foreach (count_known[n, i]) count_known[n][i] = 0;
     foreach (carries[j]) carries[j] = 0;
-    foreach (bank_sample[j]) bank_sample[j] = -1;
   end
 
-  // gate slots in gate_activity, by segment and counter or stream
+  // gate slots in gate_activity, by segment and counter, or by stream
   int count_slot[SEGMENTS][COUNTERS];
-  int snap_slot[SEGMENTS][STREAMS];
+  int snap_slot[STREAMS];
   int count_slots[$];
   int snap_slots[$];
   int paths_read = 0;
@@ -259,7 +262,7 @@ module level_counters_tb;
 
   initial begin
     foreach (count_slot[j, i]) count_slot[j][i] = -1;
-    foreach (snap_slot[j, s]) snap_slot[j][s] = -1;
+    foreach (snap_slot[s]) snap_slot[s] = -1;
   end
 
   // Gates report when their latch first moves, so new ones are looked up
@@ -268,8 +271,8 @@ module level_counters_tb;
   function automatic void read_paths();
     while (paths_read < gate_activity::paths.size()) begin
       string path = gate_activity::paths[paths_read];
-      int j = gate_activity::number_after(path, "g_segment");
       if (gate_activity::has(path, "u_count_gate")) begin
+        int j = gate_activity::number_after(path, "g_segment");
         int i = gate_activity::number_after(path, "g_count");
         count_slots.push_back(paths_read);
         if (j < 0 || j >= SEGMENTS || i < 0 || i >= COUNTERS || count_slot[j][i] >= 0) begin
@@ -283,7 +286,7 @@ module level_counters_tb;
       end else if (gate_activity::has(path, "g_snap") && gate_activity::has(path, "u_gate")) begin
         int s = gate_activity::number_after(path, "g_snap");
         snap_slots.push_back(paths_read);
-        if (j >= 0 && j < SEGMENTS && s >= 0 && s < STREAMS && snap_slot[j][s] < 0) snap_slot[j][s] = paths_read;
+        if (s >= 0 && s < STREAMS && snap_slot[s] < 0) snap_slot[s] = paths_read;
       end
       paths_read++;
     end
@@ -297,20 +300,19 @@ module level_counters_tb;
     return n % RING;
   endfunction
 
-  function automatic void set_bank(int j, int i, int value, bit known);
-    int base = BITS * i + SEGMENT * j;
-    if (j < SEGMENTS - 1) begin
-      bank_expected[base +: SEGMENT] = SEGMENT'(value);
-      bank_mask[base +: SEGMENT] = {SEGMENT{known}};
-    end else begin
-      bank_expected[base +: TOP_WIDTH] = TOP_WIDTH'(value);
-      bank_mask[base +: TOP_WIDTH] = {TOP_WIDTH{known}};
-    end
+  function automatic void set_bank(int i, int value, bit known);
+    bank_expected[BITS * i +: BITS] = BITS'(value);
+    bank_mask[BITS * i +: BITS] = {BITS{known}};
   endfunction
 
   function automatic void edge_update(int e);
+    // Sample n reaches the counters at this edge, with its restart and
+    // snapshot unless a reset at its own edge cut them.
+    int n = e - 1;
     bit reset = reset_seen[ring(e)];
     bit scan = scan_seen[ring(e)];
+    bit restart = n >= 0 && clear_seen[ring(n)] && last_reset < n;
+    bit snap = n >= 0 && snap_seen[ring(n)] && last_reset < n;
     int due_total = 0;
     int open_total = 0;
     bit totals_known = 1;
@@ -318,30 +320,24 @@ module level_counters_tb;
     if (paths_read < gate_activity::paths.size()) read_paths();
     reset_edges += reset;
     scan_edges += scan;
+    restarts += restart;
+    snapshots += snap;
 
+    // counter gates: segment j counts a hit when every segment below it
+    // holds all ones, as the counter stood before this edge
     for (int j = 0; j < SEGMENTS; j++) begin
-      // Sample n reaches segment j at this edge: its restart if no reset
-      // cut the clear's way, its count if every segment below passed it on.
-      int n = e - 1 - j;
-      bit restart = n >= 0 && clear_seen[ring(n)] && last_reset < n;
-      bit snap = n >= 0 && snap_seen[ring(n)] && last_reset < n;
-      bit restarts_there = n >= 0 && clear_seen[ring(n)] && !reset_seen[ring(n)];
-      bit may_carry = n >= 0 && !restarts_there && last_reset < n + 1;
-
-      // counter gates
-      restarts += restart;
+      int below_full = (1 << (SEGMENT * j)) - 1;
       for (int i = 0; i < COUNTERS; i++) begin
         bit counted = 0;
         bit known = 1;
         bit due;
-        if (may_carry && hits_seen[ring(n)][i]) begin
+        if (n >= 0 && !restart && hits_seen[ring(n)][i]) begin
           if (j == 0) begin
             counted = 1;
           end else if (n < 1 || !count_known[ring(n - 1)][i]) begin
             known = 0;
           end else begin
-            int below = count_ref[ring(n - 1)][i] & ((1 << (SEGMENT * j)) - 1);
-            counted = below == (1 << (SEGMENT * j)) - 1;
+            counted = (count_ref[ring(n - 1)][i] & below_full) == below_full;
           end
         end
         due = reset || scan || restart || counted;
@@ -368,32 +364,33 @@ module level_counters_tb;
           due_total += due;
         end
       end
+    end
 
-      // snapshot gates and bank
-      snapshots += j == SEGMENTS - 1 && snap;
-      for (int s = 0; s < STREAMS; s++) begin
-        bit open = open_at(snap_slot[j][s]);
-        bit due = snap || scan;
-        snap_pulses_counted += open;
-        snap_pulses_due += due;
-        if (open != due) begin
-          pulse_errors++;
-          fail($sformatf("stream %0d segment %0d snapshot clock %s, sample %0d%s", s, j,
-                         open ? "pulsed with no cause" : "did not pulse", n, scan ? " (scan_en)" : ""));
-        end
+    // snapshot gates and bank
+    for (int s = 0; s < STREAMS; s++) begin
+      bit open = open_at(snap_slot[s]);
+      bit due = snap || scan;
+      snap_pulses_counted += open;
+      snap_pulses_due += due;
+      if (open != due) begin
+        pulse_errors++;
+        fail($sformatf("stream %0d snapshot clock %s, sample %0d%s", s,
+                       open ? "pulsed with no cause" : "did not pulse", n, scan ? " (scan_en)" : ""));
       end
-      if (snap || scan) begin
-        // the bank takes the segment as the edge before left it
-        int held = e - 2 - j;
-        bit cleared = e >= 1 && reset_seen[ring(e - 1)];
-        for (int i = 0; i < COUNTERS; i++) begin
-          bit known = cleared || (held >= 0 && count_known[ring(held)][i]);
-          int value = cleared ? 0 : count_ref[ring(held)][i];
-          set_bank(j, i, segment_of(value, j), known);
-          if (known && snap && value > largest_snapped) largest_snapped = value;
-        end
-        bank_sample[j] = snap ? n : -1;
+    end
+    if (snap || scan) begin
+      // the bank takes all 25 bits as the edge before left them
+      int held = e - 2;
+      bit cleared = e >= 1 && reset_seen[ring(e - 1)];
+      prior_expected = bank_expected;
+      prior_mask = bank_mask;
+      for (int i = 0; i < COUNTERS; i++) begin
+        bit known = cleared || (held >= 0 && count_known[ring(held)][i]);
+        int value = cleared ? 0 : count_ref[ring(held)][i];
+        set_bank(i, value, known);
+        if (known && snap && value > largest_snapped) largest_snapped = value;
       end
+      bank_sample = snap ? n : -1;
     end
 
     if (!by_number) begin
@@ -421,8 +418,6 @@ module level_counters_tb;
     // Counts through sample e - 1, now that this edge's reset is known: a
     // reset at the edge that would count a sample leaves it at zero.
     if (e >= 1) begin
-      int n = e - 1;
-      bit restart = clear_seen[ring(n)] && !reset_seen[ring(n)];
       for (int i = 0; i < COUNTERS; i++) begin
         int hit = int'(hits_seen[ring(n)][i]);
         if (reset) begin
@@ -441,13 +436,11 @@ module level_counters_tb;
     end
 
     // A pulse that neither a count, a restart nor a reset calls for steps
-    // the segment in a way that the specification leaves open, so every
-    // count that a segment held at this edge stays unknown until a restart.
-    if (scan && !reset) begin
-      for (int n = e - SEGMENTS; n < e; n++)
-        if (n >= 0)
-          for (int i = 0; i < COUNTERS; i++) count_known[ring(n)][i] = 0;
-    end
+    // the segment in a way that the specification leaves open, so the
+    // counts stay unknown until a restart. A restart clocks every segment
+    // anyway, and the counts it loads are known.
+    if (scan && !reset && !restart && e >= 1)
+      for (int i = 0; i < COUNTERS; i++) count_known[ring(e - 1)][i] = 0;
 
     if (reset) last_reset = e;
   endfunction
@@ -463,13 +456,45 @@ module level_counters_tb;
     end
   end
 
+  function automatic string bank_source();
+    return bank_sample >= 0 ? $sformatf("snapshot at sample %0d", bank_sample) : "load with scan_en high";
+  endfunction
+
   // The snapshot bank, before the next sample, wherever the reference
-  // knows it
+  // knows it. A COUNT word reads the last snapshot or, until that lands,
+  // the one before, and it moves from one to the other at a single edge.
   function automatic void check_counts();
     int shown = 0;
-    if (bank_mask == '0) return;
+    bit landed;
+
+    if (bank_mask == '0) begin
+      counts_last = counts;
+      return;
+    end
     compare_cycles++;
-    if (((counts ^ bank_expected) & bank_mask) === '0) return;
+    landed = ((counts ^ bank_expected) & bank_mask) === '0;
+    if (landed && counts === counts_last) return;
+
+    // whole words
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [BITS-1:0] word = counts[BITS * i +: BITS];
+      logic [BITS-1:0] last = counts_last[BITS * i +: BITS];
+      logic [BITS-1:0] loaded = bank_expected[BITS * i +: BITS];
+      logic [BITS-1:0] prior = prior_expected[BITS * i +: BITS];
+      bit loaded_known = bank_mask[BITS * i];
+      bit prior_known = prior_mask[BITS * i];
+      if (loaded_known && word === loaded) begin
+        words_moved += word !== last;
+      end else if (loaded_known && prior_known && !(word === prior && word === last)) begin
+        mixed_words++;
+        fail($sformatf("COUNT of %s reads %0d, neither the %s whole (%0d) nor the load before it (%0d); it read %0d an edge before",
+                       counter_name(i), word, bank_source(), loaded, prior, last), mixed_words <= 4);
+      end
+    end
+    counts_last = counts;
+    if (landed) return;
+
+    // by segment
     count_errors++;
     for (int i = 0; i < COUNTERS && shown < 4; i++) begin
       logic [BITS-1:0] word = counts[BITS * i +: BITS];
@@ -481,9 +506,7 @@ module level_counters_tb;
         if (((word ^ expected) & mask & field) === '0) continue;
         shown++;
         fail($sformatf("COUNT of %s segment %0d: %0d, not %0d (%s)", counter_name(i), j,
-                       (word & field) >> (SEGMENT * j), (expected & field) >> (SEGMENT * j),
-                       bank_sample[j] >= 0 ? $sformatf("snapshot at sample %0d", bank_sample[j])
-                       : "loaded with scan_en high"));
+                       (word & field) >> (SEGMENT * j), (expected & field) >> (SEGMENT * j), bank_source()));
       end
     end
   endfunction
@@ -534,7 +557,7 @@ module level_counters_tb;
     snap_whole();
   endtask
 
-  // Restarts and snapshots closer together than the segments' lag
+  // Restarts and snapshots on the same sample and a few samples apart
   task automatic run_lag();
     start();
     put(random_word(100), 1);
@@ -578,7 +601,7 @@ module level_counters_tb;
 
   // Counts across 262,143 to 262,144, then a reset with all three segments
   // of those counters non-zero, and a snapshot of the counts since the
-  // reset. A second crossing restarts in the middle of the carries.
+  // reset. A second crossing restarts while the streams cross.
   // Every counter past 2^18 in one integration: each stream sends each
   // pair of codes in turn for 2^18 + 8 samples, so that the last segment of
   // all 64 counters counts, each snapshotted when its phase ends
@@ -621,7 +644,7 @@ module level_counters_tb;
     random_samples(3000, 90);
     snap_whole();
 
-    // a snapshot a cycle before the reset, partly cut by it
+    // a snapshot a cycle before the reset, which lands at the reset's first edge
     put(random_word(90), 0, 1);
     reset_for(RESET_CYCLES);
     random_samples(200, 90);
@@ -697,21 +720,22 @@ module level_counters_tb;
     settle();
     if (count_slots.size() != SEGMENTS * COUNTERS)
       fail($sformatf("%0d counter clock gates reported, not %0d", count_slots.size(), SEGMENTS * COUNTERS));
-    if (snap_slots.size() != SEGMENTS * STREAMS)
-      fail($sformatf("%0d snapshot clock gates reported, not %0d", snap_slots.size(), SEGMENTS * STREAMS));
+    if (snap_slots.size() != STREAMS)
+      fail($sformatf("%0d snapshot clock gates reported, not %0d", snap_slots.size(), STREAMS));
     if (pulses_counted != pulses_due)
       fail($sformatf("%0d counter clock pulses counted, %0d due", pulses_counted, pulses_due));
     if (snapshots_whole == 0) fail("no snapshot was checked whole");
+    if (words_moved == 0) fail("no COUNT word was seen to move");
     $display("level_counters %s: %0d restarts, %0d counts carried into segment 1 and %0d into segment 2; %0d cycles in reset, %0d with scan_en high; %0d counter gate cycles left open by scan_en",
              test_name, restarts, carries[1], carries[2], reset_edges, scan_edges, gate_cycles_open);
     if (errors == 0) begin
-      $display("PASS level_counters %s: %0d counter clock pulses counted, %0d due, over %0d cycles and %0d gate cycles; %0d snapshot clock pulses, %0d due; %0d snapshots (%0d checked whole), counts compared in %0d cycles, largest %0d",
+      $display("PASS level_counters %s: %0d counter clock pulses counted, %0d due, over %0d cycles and %0d gate cycles; %0d snapshot clock pulses, %0d due; %0d snapshots (%0d checked whole), counts compared in %0d cycles, largest %0d; %0d COUNT words moved, each whole at one edge",
                test_name, pulses_counted, pulses_due, edges, gate_cycles, snap_pulses_counted, snap_pulses_due,
-               snapshots, snapshots_whole, compare_cycles, largest_snapped);
+               snapshots, snapshots_whole, compare_cycles, largest_snapped, words_moved);
       $display("BENCH PASS");
     end else begin
-      $display("FAIL level_counters %s: %0d checks failed (%0d clock pulses, %0d cycles of counts); %0d counter clock pulses counted, %0d due, over %0d cycles",
-               test_name, errors, pulse_errors, count_errors, pulses_counted, pulses_due, edges);
+      $display("FAIL level_counters %s: %0d checks failed (%0d clock pulses, %0d cycles of counts, %0d COUNT words mixing two loads); %0d counter clock pulses counted, %0d due, over %0d cycles",
+               test_name, errors, pulse_errors, count_errors, mixed_words, pulses_counted, pulses_due, edges);
       $display("BENCH FAIL");
       $error("level_counters %s: %0d checks failed", test_name, errors);
     end
