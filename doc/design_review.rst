@@ -477,11 +477,13 @@ ECO checks each case.
        N = 1 with READY set. "Resets" said the running integration is
        abandoned at the next boundary; rule 1 completes it there and
        drops it.
-     - medium; text fixed
-     - "Resets" now says that the integration ends at the next boundary
-       under rule 1 if that is its scheduled end, else it is abandoned.
-       The RTL decides completion before abandonment.
-     - bench ``+test=resets`` (the AXI reset over a scheduled end)
+     - medium; RTL and text fixed
+     - An AXI reset clears THRESH while the core runs, so the integration
+       that it reaches is abandoned at its next boundary, scheduled end
+       or not (the first integration rule, and "Resets"). The RTL decides
+       this ahead of completion.
+     - bench ``+test=resets`` (the AXI reset over a scheduled end) and
+       ``+test=axi_reset_fate`` (the edges of the rule)
    * - R4-3
      - "At the boundary" had no core edge, and a read had no sampling
        edge, so a bench could not judge a read of DROPPED near a drop or

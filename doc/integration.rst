@@ -374,14 +374,19 @@ cycles, 15.1 ns); a shorter pulse may be ignored.
 reset alone    effect
 =============  ===============================================================
 ``rst_n``      resets the core: sample pipeline, dump timer, integration
-               state, accumulator, counts, READY, OVERRUN, ABANDONED, BUSY,
-               SEQ and the buffer selection. CTRL, DUMPS and THRESH are
-               kept; the tiles have no reset and are flushed by the hold
-               and the discarded first window.
+               state, accumulator, level counters, READY, OVERRUN,
+               ABANDONED, BUSY, SEQ, DROPPED and the buffer selection. CTRL,
+               DUMPS and THRESH are kept. The tiles have no reset and are
+               flushed by the hold and the discarded first window.
 ``axi_rst_n``  resets the AXI slave, CTRL, DUMPS and THRESH from the third
-               ``axi_clk`` edge after it falls. The core keeps running; with
-               ENABLE low a running integration is abandoned at the next
-               boundary. A transfer open at that edge is lost.
+               ``axi_clk`` edge after it falls. The core keeps running, and
+               every integration in progress while the slave is held in
+               reset (from the second edge after the fall to the second
+               after the rise), its start and end boundaries included, is
+               abandoned at its next boundary, scheduled end or not. No
+               integration starts until software sets ENABLE again. A
+               transfer accepted at that third edge, or still open there,
+               is lost.
 =============  ===============================================================
 
 When ``rst_n`` falls the core enters reset in order: from the third

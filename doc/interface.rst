@@ -86,6 +86,14 @@ v < -T               -3     11
 With T = 0 only +3 and -3 occur, and with T >= 128 only +1 and -1 occur.
 Streams 0 to 3 are X0 to X3 and streams 4 to 7 are Y0 to Y3.
 
+A THRESH write applies from the sample captured at the core edge at which
+its ``bvalid`` rises, and the clear by ``axi_rst_n`` from the sample
+captured at its third ``axi_clk`` edge (see Resets). The lag sums of an
+integration from s to its end e pair its Y samples with X samples from
+s - LAGS - 2 to e + 2 (see Correlation), so a threshold that is to hold
+for a whole integration is written at least LAGS + 3 samples before it
+starts.
+
 Correlation
 -----------
 
@@ -122,18 +130,24 @@ apart. Its level counts are, for each stream, component and level, the
 number of valid samples whose index lies in [s, end).
 
 The following rules are applied at every boundary b, in this order.
+The boundary b uses CTRL, DUMPS and ``STATUS.READY`` as they stand after
+core edge b.
 
-1. If an integration is in progress and b is its scheduled end, it
+1. If an integration is in progress and an AXI reset reached it (see
+   Resets), it is abandoned, whatever b is.
+2. If an integration is in progress and b is its scheduled end, it
    completes. Its fate is decided now: if ``STATUS.READY`` is low (the
    finished buffer has been released), it is kept, otherwise it is
    dropped and ``STATUS.OVERRUN`` is set.
-2. If an integration is in progress and did not complete at b, it is
+3. If an integration is in progress and did not complete at b, it is
    abandoned when b was named by a strobe or ``CTRL.ENABLE`` is low.
-   ``STATUS.ABANDONED`` is set. Its partial sums are never delivered.
-3. If no integration is in progress after steps 1 and 2 and
+4. If no integration is in progress after steps 1 to 3 and
    ``CTRL.ENABLE`` is high, a new one starts at b when ``CTRL.ALIGN`` is
    low, when b was named by a strobe, or when an integration completed at
    b.
+
+An abandoned integration sets ``STATUS.ABANDONED``, and its partial sums
+and counts are never delivered.
 
 Software therefore enables the core and the first integration starts at
 the next boundary, or with ``CTRL.ALIGN`` set at the next strobe's
@@ -145,7 +159,8 @@ Buffers, release and overrun
 Two buffers hold integration results: the active one, which the
 accumulator writes, and the finished one, which AXI reads. When an
 integration is kept, the level counts are copied to the ``COUNT``
-registers at its end, and when its last window has been written into the
+registers at core edge b + 3 of its end b, all bits of all 64 words at
+once, and when its last window has been written into the
 active buffer (within 600 cycles after the end) the buffers flip. At the
 flip ``SEQ`` increments and ``STATUS.READY`` is set, which raises
 ``irq`` when ``CTRL.IRQ_EN`` is set. Software reads the buffer and the
@@ -153,7 +168,8 @@ counts, then writes ``RELEASE``, which clears ``STATUS.READY``.
 
 Each dropped integration sets ``STATUS.OVERRUN`` and adds one to
 ``DROPPED``, whether OVERRUN was already set or not. Both change at core
-edge b + 1 for the boundary b that decides the fate. The count stops at
+edge b + 1 for the boundary b that decides the fate, as do BUSY and
+ABANDONED. The count stops at
 0xFFFF. With ``CTRL.OVERRUN_IRQ_EN`` set, OVERRUN also raises ``irq``, so
 that software learns of a loss at once and reads from ``DROPPED`` how many
 integrations were lost. ``irq`` is the level (READY and IRQ_EN) or
@@ -177,7 +193,8 @@ and ``COUNT`` therefore always belong to the same integration, the one
 named by ``SEQ``, until software releases them, whatever N is.
 
 Before the first flip after a core reset the finished buffer and
-``COUNT`` hold no result and ``STATUS.READY`` is low.
+``COUNT`` hold no result and may read any value, and ``STATUS.READY`` is
+low.
 
 Integration strobe
 ------------------
@@ -199,11 +216,12 @@ names the scheduled end of the running integration changes nothing, so a
 strobe that repeats every N * 1024 cycles costs nothing. Any other
 strobe abandons the running integration and starts a new one at b.
 
-A rising edge seen while an earlier strobe's boundary is still pending is
-ignored. A moved boundary that falls inside the chain readout of the
-previous window leaves that readout whole. In particular a strobe soon
-after a kept integration's end (its boundary inside the readout of that
-integration's last window) leaves the kept result whole: it flips as
+A rising edge seen after an earlier strobe's edge e and before its
+boundary e + STROBE is ignored, and one seen at that boundary names a
+boundary of its own. A moved boundary that falls inside the chain readout
+of the previous window leaves that readout whole. In particular a strobe
+soon after a kept integration's end (its boundary inside the readout of
+that integration's last window) leaves the kept result whole: it flips as
 usual, and only the integration that started at the end is abandoned.
 
 Registers
@@ -241,6 +259,9 @@ progress. Setting wins over clearing in the same cycle. STATUS, SEQ and
 DROPPED reset with ``rst_n``. Clearing OVERRUN leaves DROPPED as it is,
 and DROPPED has no clear of its own.
 
+Bits that a register does not list read 0, and writes to them are
+ignored.
+
 COUNT word i = 8 * stream + 4 * part + code holds the 25-bit count of
 level ``code`` (table above) of component ``part`` (0 real, 1 imaginary)
 of stream ``stream``.
@@ -254,8 +275,13 @@ AXI4-Lite behaviour
 
 The slave handles one transfer at a time. A write needs ``awvalid`` and
 ``wvalid`` together and is accepted by ``awready`` and ``wready`` in the
-same cycle. When a read and a write are both valid in an idle cycle, the
-read is accepted first.
+same cycle. An idle slave holds ``arready`` high. When it sees
+``awvalid`` and ``wvalid`` high and ``arvalid`` low, it raises
+``awready`` and ``wready`` in the next cycle in place of ``arready``, so
+a write on an idle bus is accepted one cycle after it is offered, and a
+read that arrives in that cycle is accepted after the write. A read
+valid in the same cycle as a write that the slave has not yet let in is
+accepted first.
 
 * A read of a register or of COUNT: ``rvalid`` rises two ``axi_clk``
   cycles after the AR handshake, and ``arready`` rises again in the cycle
@@ -269,7 +295,9 @@ read is accepted first.
 * A write: ``bvalid`` rises one cycle after the AW and W handshake, and
   the register changes at the same edge. ``awready`` and ``wready`` rise
   again in the cycle after the B handshake when another write is waiting
-  and no read is, so back-to-back writes take two cycles each.
+  and no read is, so back-to-back writes take two cycles each. A write
+  that waits while a read completes is accepted two cycles after the R
+  handshake.
 
 A full read of one result is 1,088 reads (1,024 buffer words and 64
 counts), 4,288 ``axi_clk`` cycles or 8,576 core cycles at the full rate.
@@ -288,33 +316,41 @@ leaves reset only on its own clock's edges. ``test_mode`` bypasses the
 synchronizers. Each pin must stay low for at least 16 core cycles
 (8 ``axi_clk`` cycles); a shorter pulse may be ignored.
 
-``rst_n`` alone resets the core: the sample pipeline, the dump timer,
-the integration state, the accumulator, the counts, READY, OVERRUN,
+``rst_n`` alone resets the core: the sample pipeline, the dump timer, the
+integration state, the accumulator, the level counters, READY, OVERRUN,
 ABANDONED, BUSY, SEQ, DROPPED and the buffer selection. CTRL, DUMPS and
-THRESH are kept. The tiles have no reset and keep their sums; the hold and the
-discarded first window flush them. While the core is in reset and for
+THRESH are kept. The tiles have no reset and keep their sums; the hold and
+the discarded first window flush them. While the core is in reset and for
 HOLD cycles after, the sample inputs are ignored. The strobe is ignored
 while the core is in reset and seen from edge 0 on, inside the hold too
 (it names e + STROBE, as stated above).
 
 ``axi_rst_n`` alone resets the AXI slave, CTRL, DUMPS and THRESH, from
 the third ``axi_clk`` edge after it falls, and releases them from the
-third edge after it rises, when ``arready`` rises again. The core keeps
-running, and since ENABLE is now low, a running integration ends at the
-next boundary: under rule 1 if that boundary is its scheduled end (kept,
-or dropped and counted in DROPPED), else it is abandoned. ``rvalid``, ``bvalid``, ``irq``, ``arready``, ``awready`` and
-``wready`` are low from that third edge until the reset ends. OVERRUN
-and DROPPED are kept, so with OVERRUN set ``irq`` stays low after the
-reset until software sets ``CTRL.OVERRUN_IRQ_EN`` again. As AXI
-resets master and slave together, a transfer still open at that edge is
-lost.
+third edge after it rises, when ``arready`` (or ``awready`` and
+``wready`` when a write alone is waiting) rises again. The slave is held
+in reset from the second ``axi_clk`` edge after the fall up to the second
+after the rise. The core keeps running. An integration that is in
+progress at any core edge at which the slave is held in reset, counting
+the edges of its start and end boundaries, is abandoned at its next
+boundary, whatever that boundary is (rule 1 of the integration rules),
+because its samples from the third edge on are requantized with THRESH
+at 0 and its lag sums use X samples up to two after its end. An
+integration that ends before the slave is held in reset is decided as
+usual. With ENABLE low no integration starts until software sets it
+again, after writing THRESH and DUMPS. ``rvalid``, ``bvalid``, ``irq``,
+``arready``, ``awready`` and ``wready`` are low from that third edge
+until the reset ends. OVERRUN and DROPPED are kept, so with OVERRUN set
+``irq`` stays low after the reset until software sets
+``CTRL.OVERRUN_IRQ_EN`` again. As AXI resets master and slave together,
+a transfer accepted at that edge, or still open there, is lost.
 
 The core enters reset in order, so that no transfer is accepted while the
 core behind it is in reset and none is left without its response:
 
 1. From the third ``axi_clk`` edge after ``rst_n`` falls, ``arready``,
    ``awready`` and ``wready`` are low, so no new transfer is accepted.
-2. A transfer accepted before that edge completes normally, with its
+2. A transfer accepted at or before that edge completes normally, with its
    response at the usual time; a read returns the register or word as it
    stood before the core reset.
 3. Once no accepted transfer still needs the core (a read's data is
@@ -322,8 +358,9 @@ core behind it is in reset and none is left without its response:
    ``axi_clk`` cycles after ``rst_n`` falls. STATUS, SEQ and DROPPED then read 0,
    and the finished buffer holds no result (see above).
 4. When ``rst_n`` rises the core leaves reset as stated under cycles and
-   sample indices, and the readies rise again at the first ``axi_clk``
-   edge after the core's edge 0.
+   sample indices, and the readies (``arready``, or ``awready`` and
+   ``wready`` when a write alone is waiting) rise again at the first
+   ``axi_clk`` edge after the core's edge 0.
 
 Crossings between the clocks
 ----------------------------
@@ -337,12 +374,16 @@ once, so that no event depends on the phase:
   and the buffer word are registers that hold their value for many
   cycles. DROPPED changes only at edge b + 1 of a boundary b, at most once
   in 1,024 core cycles, or when the core enters reset, when no read is
-  accepted; all its bits change at the same core edge. ``irq`` is
-  registered on ``axi_clk`` from READY and OVERRUN, levels that last until
-  software clears them, and from the two enables, which are AXI registers.
-* AXI to core: CTRL, DUMPS and THRESH are levels. RELEASE, the STATUS
-  clears and a BUFFER read are requests one ``axi_clk`` cycle long, which
-  the core sees on two of its edges and acts on once, at the first.
+  accepted. COUNT changes only at edge b + 3 of the end b of a kept
+  integration. All bits of DROPPED, SEQ and each COUNT word change at the
+  same core edge, so a read returns either the old or the new value.
+  ``irq`` is registered on ``axi_clk`` from READY and OVERRUN, levels
+  that last until software clears them, and from the two enables, which
+  are AXI registers.
+* AXI to core: CTRL, DUMPS, THRESH and the slave's reset hold are levels.
+  RELEASE, the STATUS clears and a BUFFER read are requests one
+  ``axi_clk`` cycle long, which the core sees on two of its edges and
+  acts on once, at the first.
 
 Requests that meet
 ------------------
@@ -350,10 +391,12 @@ Requests that meet
 ===============================================  ============================================
 case                                             outcome
 ===============================================  ============================================
-AXI read of BUFFER or COUNT at a flip            the word of either the old or the new
-                                                 result; the order is free
-RELEASE written at the boundary that decides     the order is free: the integration is kept,
-an integration's fate                            or dropped, which sets OVERRUN and counts
+AXI read of BUFFER at a flip or of COUNT at      the word of either the old or the new
+its copy                                         result, whole: COUNT is new from data
+                                                 edge b + 4
+RELEASE written at the boundary that decides     the integration is kept when the RELEASE
+an integration's fate                            write's ``bvalid`` rises before core edge b,
+                                                 else dropped, which sets OVERRUN and counts
                                                  in DROPPED
 AXI read of DROPPED at the boundary that drops   the old count when the read's data edge is
                                                  at or before edge b + 1, else the new one;
@@ -369,9 +412,14 @@ set, or W1C of OVERRUN while it is enabled       ``axi_clk`` cycle after the wri
 strobe during a chain readout                    the readout stays whole; the shortened
                                                  window is discarded
 strobe inside the reset hold                     names e + STROBE like any other
-register write at a boundary                     the order is free: the boundary uses the old
-                                                 or the new value
-AXI read and write valid in the same idle cycle  the read is accepted first
+register write at a boundary                     the boundary b uses CTRL and DUMPS as they
+                                                 stand after core edge b: a write whose
+                                                 ``bvalid`` rises at or before edge b counts
+AXI read and write valid in the same idle cycle  the read is accepted first, unless ``awready``
+                                                 and ``wready`` are already high in that
+                                                 cycle; then the write is
+``axi_rst_n`` in the last window of an           the integration is abandoned at its end
+integration
 STATUS W1C in the cycle that sets the bit        the bit stays set
 ===============================================  ============================================
 
@@ -402,10 +450,14 @@ pin            dir  width  function
 
 The top injects the control with the requantized Y sample, so a dump bit
 travels with the Y sample that starts the new window. On a dump each lag
-copies its sums into its shadow registers and restarts from the product
-of that Y sample. A dump that arrives while ``shift`` is high restarts
-the sums but leaves the shadow registers alone, because a readout is in
-progress (this is how a strobe inside a readout leaves it whole).
+copies its sums into its shadow registers and restarts from the product of
+that Y sample. Lag slot k multiplies the Y sample on ``y_in`` by the X
+sample that was on ``x_in`` k cycles earlier. A dump on ``ctl_in``, taken
+at the same edge as its Y sample, loads the shadow registers at the second
+clock edge after that one, and ``chain_out`` shows slot 0's re[15:8] in
+the cycle that follows. A dump that arrives while ``shift`` is high
+restarts the sums but leaves the shadow registers alone, because a readout
+is in progress (this is how a strobe inside a readout leaves it whole).
 
 ``shift`` is a level of READOUT cycles that starts in the cycle after the
 dump. While it is high the 4 * LAGS shadow bytes of each tile shift one
@@ -435,9 +487,9 @@ row 3 low.
 Scan
 ----
 
-In shift mode ``scan_en`` is high and both clocks run at 100 MHz (a
-10 ns period) or slower. Chains 0 to 3 run through the tile columns 0 to 3 (up segment 0
-of rows 0 to 3, down segment 1 of rows 3 to 0). Chains 4 to 7 hold the
-top's own registers, chain 7 those on ``axi_clk``. Chain lengths are in
-the implementation plan. In functional mode ``scan_en`` and
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz (a 10 ns
+period) or slower. Chains 0 to 3 run through the tile columns 0 to 3 (up
+segment 0 of rows 0 to 3, down segment 1 of rows 3 to 0). Chains 4 to 7
+hold the top's own registers, chain 7 those on ``axi_clk``. Chain lengths
+are in the implementation plan. In functional mode ``scan_en`` and
 ``test_mode`` are held low.

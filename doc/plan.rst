@@ -425,7 +425,7 @@ lag sum, high bits  64 a    a dump, or a carry or borrow out of the low
 SRAM clock          4       the macro's registered chip enable
 level counter       192     a reset, the segment's restart, or a count
 segment                     into the segment
-snapshot bank       24      the segment's snapshot
+snapshot bank       8       the snapshot of a kept integration
 ==================  ======  =============================================
 
 Each lag's shadow registers sit behind one clock gate, enabled by the
@@ -459,11 +459,17 @@ brings the pin closest to SRAM_CLOCK_LEAD (50 ps) before the mean of the
 strip's registers. The nets are a buffer's delay apart, so the lead comes
 out between about 25 and 50 ps (see Clocking).
 
-Each segment of each level counter (9, 9 and 7 bits, with registered
-carries between them) is clocked only in a cycle in which it is reset,
-restarts or counts: its next state is its count plus one unless it
-restarts or resets. In the workload a counter's first segment counts in a
-quarter of the cycles and the upper two segments almost never.
+Each segment of each level counter (9, 9 and 7 bits) is clocked only in a
+cycle in which it is reset, restarts or counts: its next state is its
+count plus one unless it restarts or resets. A segment counts in the
+cycle in which its sample counts and every segment below it holds all
+ones, so the whole counter steps at one edge, and one gate a stream
+copies the eight counters' 25 bits into the snapshot bank at one edge
+(COUNT never shows low bits of one count beside high bits of another).
+The carry into the top segment is a 19-input AND of the hit and the two
+lower segments, well inside the period. In the workload a counter's
+first segment counts in a quarter of the cycles and the upper two
+segments almost never.
 
 Power recovery in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
