@@ -1,19 +1,19 @@
 name,figure,value
 chabahar_cor,bench_cycles,32741
 chabahar_cor,bench_products_per_cycle,512
-chabahar_cor,cell_area_um2,3332.99
+chabahar_cor,cell_area_um2,3292.41
 chabahar_cor,core_area_um2,61392
 chabahar_cor,die_area_um2,62473.8
-chabahar_cor,excepted_endpoints,4354
+chabahar_cor,excepted_endpoints,4128
 chabahar_cor,exceptions,8
-chabahar_cor,hold_slack_ns,0.010903
+chabahar_cor,hold_slack_ns,0.009615
 chabahar_cor,max_delays_ns,10.941
 chabahar_cor,period_ns,0.941
-chabahar_cor,power_mw,93.459
-chabahar_cor,setup_slack_ns,0.142831
-chabahar_cor,synth_cells,14080
-chabahar_cor,timed_endpoints,19317
-chabahar_cor,wire_length_um,171155
+chabahar_cor,power_mw,93.1613
+chabahar_cor,setup_slack_ns,0.125082
+chabahar_cor,synth_cells,13942
+chabahar_cor,timed_endpoints,18761
+chabahar_cor,wire_length_um,166094
 chabahar_cor_eco1,bench_cycles,32741
 chabahar_cor_eco1,bench_products_per_cycle,512
 chabahar_cor_eco1,cell_area_um2,3145.3
