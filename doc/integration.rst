@@ -10,7 +10,7 @@ cores, each beside its own sub-band filter bank, which sits in the
 core's notch and drives the eight sample streams into the notch edges.
 Ports and protocols are in the interface specification, the floorplan
 and budgets in the implementation plan. These notes describe release
-1.4 in outline 1.1, the default of make's ``OUTLINE``. Measured figures
+1.5 in outline 1.1, the default of make's ``OUTLINE``. Measured figures
 stand in tables, each row naming its run, so that a later run can replace
 them. The runs quoted:
 
@@ -18,7 +18,7 @@ them. The runs quoted:
 name              run
 ================  ==========================================================
 top sign-off      whole sign-off of ``chabahar_cor`` within ``make signoff
-                  SIGNOFF_FLAGS=--record`` at commit ec07e74, from a clean
+                  SIGNOFF_FLAGS=--record`` at commit 61351e7, from a clean
                   checkout with an empty build (build/signoff/chabahar_cor)
 tile sign-off     whole sign-off of ``cor_tile`` in the same run
                   (build/signoff/cor_tile)
@@ -32,10 +32,46 @@ power groups      ``make power-groups`` on the two sign-off folders of
                   that run
 ================  ==========================================================
 
-Both sign-offs are recorded in runs record "Release 1.4: spare cells and
-hand-off", with release 1.3's figures beside them. Earlier releases
+Both sign-offs are recorded in runs record "Release 1.5: COUNT at one
+edge and the AXI reset", with release 1.4's figures beside them. The
+tile is 1.4's, so the 1.4 section's tile figures stand. Earlier releases
 rebuild at their own commits (README, "Release history"); the section on
 release 1.3 below is kept as it was written for it.
+
+Release 1.5: COUNT at one edge and the AXI reset
+------------------------------------------------
+
+Chip integration takes release 1.5 from build/cor_tile/handoff and
+build/chabahar_cor/handoff, as before. The tile, the outline, pins, pin
+order, bumps, supply grid and channels are 1.4's. The top is laid out
+again from its repaired RTL. What changes for the chip and its software:
+
+- COUNT takes a kept integration's counts at core edge b + 3, every bit
+  of all 64 words at once, so a read near the copy returns the old or the
+  new count whole.
+- An integration that is in progress while the AXI slave is held in
+  reset (from the second ``axi_clk`` edge after ``axi_rst_n`` falls to
+  the second after it rises, its start and end boundaries included) is
+  abandoned at its next boundary, scheduled end or not. After an AXI
+  reset software writes THRESH and DUMPS before it sets ENABLE.
+- Scan chains 4 to 6 hold 1,371, 1,371 and 1,372 flops, chain 7 139.
+- The top's slow model gives ``clk`` 909.2 ps and ``axi_clk`` 1,713.1 ps
+  (941 and 1,882 ps signed off).
+
+=============================  ============  ============  ================
+figure                         1.5           1.4           run
+=============================  ============  ============  ================
+one core, power                93.16 mW,     93.46 mW,     top sign-off
+                               *estimate*    *estimate*
+setup at SS, top               +125.1 ps     +142.8 ps     top sign-off
+hold at FF, top                +9.6 ps       +10.9 ps      top sign-off
+drop VDD / VSS, top            0.899 /       0.900 /       top sign-off
+                               1.237%        1.228%
+core_clk skew at SS            87.1 ps       53.9 ps       own checks
+=============================  ============  ============  ================
+
+The skew is set by one SRAM clock pin, which leads the registers by
+design; the top's registers span 42.9 ps at SS.
 
 Release 1.4: spare cells and hand-off
 -------------------------------------
@@ -505,9 +541,9 @@ chain    what                                 clock     flops   south x
 0 to 3   tile column c: up segment 0 of rows  core_clk  8,736   60, 117,
          0 to 3, down segment 1 of rows 3                       144, 221
          to 0 (8 x 1,092)
-4 to 6   top registers on core_clk, by        core_clk  1,415,  120 to
-         location                                       1,415,  122
-                                                        1,415
+4 to 6   top registers on core_clk, by        core_clk  1,371,  120 to
+         location                                       1,371,  122
+                                                        1,372
 7        top registers on axi_clk             axi_clk   139     122 to
                                                                 123
 =======  ===================================  ========  ======  ========

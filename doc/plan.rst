@@ -587,7 +587,8 @@ chain    what                                    flops
 =======  ======================================  ==================
 
 After ECO 1, chains 4 to 6 hold 1,410, 1,425 and 1,410 flops and chain 7
-holds 139.
+holds 139. From release 1.5, with the level counters' carry and stage
+flops gone, chains 4 to 6 hold 1,371, 1,371 and 1,372.
 
 The top joins segment 0 of row 3 to segment 1 of row 3 in the row above
 the array. No chain mixes the clocks or ends on a synchronizer's first

@@ -361,3 +361,13 @@ fill and taps. Each run's record names the commit of its inputs.
      - 0 (272 at the notch left out); sign-off drc 0
      - 3,333 own cells (spares and ties 122.4); 93.46 mW
      - Release 1.4: spare cells and hand-off
+   * - release 1.5 clean run
+     - chabahar_cor
+     - sign-off
+     - +125.1
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 3292.4
+     - Release 1.5: COUNT at one edge and the AXI reset

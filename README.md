@@ -8,14 +8,52 @@ and a top level (`chabahar_cor`) with four 256x64 SRAMs accumulates the
 tiles' dumps over integrations of 1 to 16,384 dumps and serves them over
 AXI4-Lite.
 
-![The routed top level of release 1.4: the 4x4 tile array, the west spine, the south strip with its four SRAMs, and the notch](doc/figures/chabahar_cor_routed.png)
+![The routed top level of release 1.5: the 4x4 tile array, the west spine, the south strip with its four SRAMs, and the notch](doc/figures/chabahar_cor_routed.png)
 
-The picture is the routed top of release 1.4 from `make picture-routed
-LEVEL=chabahar_cor`, drawn from the build of the clean run at ec07e74; the
-routed tile is doc/figures/cor_tile_routed.png. Earlier releases'
-pictures are kept: *_routed_1.3.png, doc/figures/chabahar_cor_eco1_routed.png
+The picture is the routed top of release 1.5 from `make picture-routed
+LEVEL=chabahar_cor`, drawn from the build of the clean run at 61351e7; the
+routed tile, unchanged since 1.4, is doc/figures/cor_tile_routed.png
+(clean run at ec07e74). Earlier releases' pictures are kept:
+chabahar_cor_routed_1.4.png, *_routed_1.3.png, doc/figures/chabahar_cor_eco1_routed.png
 and chabahar_cor_eco1_cells.png (1.2), *_routed_1.1.png and
 *_routed_1.0.png.
+
+## Release 1.5: COUNT at one edge and the AXI reset
+
+Release 1.5 repairs two defects of release 1.4's top, with a new layout
+of the top (the tile is 1.4's):
+
+- A COUNT read at the copy of a kept integration's counts could return
+  new low bits beside old high bits, because the level counters' three
+  segments were copied on three successive core edges. The counters now
+  step at one edge and COUNT takes every bit at core edge b + 3 (bench
+  `count_copy`).
+- An AXI reset inside the last window of an integration delivered it
+  with its later samples requantized at THRESH 0. An integration that the
+  AXI slave's reset hold reaches is now abandoned at its next boundary,
+  scheduled end or not (bench `axi_reset_fate`; `resets` expects it).
+- The interface specification states both, the order of a read and a
+  write on the AXI port, and the edges that a reader needs (the
+  boundary's, RELEASE's, THRESH's, BUSY's, ABANDONED's and COUNT's).
+
+The change was made by a new layout run, not a metal-only change from
+the spares: it removes 132 flops and rewires every counter's enables. No
+ECO script was written for it.
+
+Release 1.5 is signed off at commit 61351e7, from one clean `make signoff
+SIGNOFF_FLAGS=--record` (a fresh checkout, an empty build folder), 21
+steps, 0 failed:
+
+    PASS tile_signoff (625 s): SIGNOFF PASS cor_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS top_signoff (1550 s): SIGNOFF PASS chabahar_cor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    21 passed, 0 failed
+
+The tile's release run on that build gives `SIGNOFF PASS cor_tile: 28
+passed`. The top's first release run failed `levels` and `record` (it ran
+beside the tile's release run, and before the recorded figures were
+committed); see Status for the rerun. The commits after 61351e7 hold the
+figures (runs/signoff.csv as the `--record` run wrote it, the picture)
+and documents; none changes the layout.
 
 ## Release 1.4: spare cells and hand-off
 
@@ -77,81 +115,80 @@ pictures and runs/signoff.csv, whose rows the `--record` run wrote.
 | 1.1 | 138c2d5 | denser tile (46.224 x 46.710 um) and smaller top (223.560 x 279.450 um, notched) | check out 138c2d5, `make signoff` | Release 1.1: denser tile and smaller die |
 | 1.2 | c894714 | ECO 1 on 1.1's routed top: `DROPPED`, `CTRL.OVERRUN_IRQ_EN` | check out c894714, `make signoff` (the tile, 1.1's top, then the ECO level `chabahar_cor_eco1`) | Release 1.2: ECO 1, dropped integrations and the overrun interrupt |
 | 1.3 | 82aad06 | power recovery: ECO 1 in the RTL, clock gates, 1.1's floorplans | check out 82aad06, `make signoff` | Release 1.3: power recovery |
-| 1.4 | ec07e74 | spare cells, the models' minimum period, clock pin slew, the level count bench; 1.3's RTL and floorplans | `make signoff` at ec07e74 or head | Release 1.4: spare cells and hand-off |
+| 1.4 | ec07e74 | spare cells, the models' minimum period, clock pin slew, the level count bench; 1.3's RTL and floorplans | `make signoff` at ec07e74 | Release 1.4: spare cells and hand-off |
+| 1.5 | 61351e7 | COUNT at one edge, the AXI reset abandons what it reaches; new top layout, 1.4's tile | `make signoff` at 61351e7 or head | Release 1.5: COUNT at one edge and the AXI reset |
 
 At head, `OUTLINE=1.0` still selects 1.0's outline for the flow, but it
-builds 1.4's design there, which was not tried; release 1.0 itself rebuilds
+builds 1.5's design there, which was not tried; release 1.0 itself rebuilds
 only at its commit. The ECO flow's scripts and checks stay at head with
 their self-tests (`ECO_LEVEL` names an ECO level; none is open) for the
-next ECO, a metal-only change from 1.4's spares on its routed top.
+next ECO, a metal-only change from 1.5's spares on its routed top.
 
 ## Targets and results
 
 Every figure below comes from `make signoff SIGNOFF_FLAGS=--record` at
-commit ec07e74 (runs record "Release 1.4: spare cells and hand-off")
-unless the row names another run. Figures marked *estimate* rest on the
-SRAM's typical-only view. 1.3's figures are from its clean run at
-82aad06.
+commit 61351e7 (runs record "Release 1.5: COUNT at one edge and the AXI
+reset") unless the row names another run. The tile is 1.4's, and its
+figures equal 1.4's. Figures marked *estimate* rest on the SRAM's
+typical-only view. 1.4's figures are from its clean run at ec07e74.
 
-| target | limit | measured (1.4) | 1.3 | run |
+| target | limit | measured (1.5) | 1.4 | run |
 |---|---|---|---|---|
-| power over the workload, top (TT) | at most 101.8 mW (goal) | **93.46 mW**, *estimate* (tiles 73.98, SRAMs 13.76, own cells 5.71, of them spares and ties 0.08) | 92.14 mW | top sign-off, goals |
-| power over the workload, tile (TT) | reported | 4.624 mW (0.910 clock, 0.011 spares) | 4.555 mW (0.883 clock) | tile sign-off; make power-groups |
-| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | top +142.8 ps setup; tile +31.5 ps setup | top +109.2, tile +37.2 | sign-off, slack |
-| hold at FF | at least +7.5 ps at both levels (goal) | top +10.9 ps, tile +11.6 ps | top +12.1, tile +8.7 | sign-off, slack and goals |
-| setup / hold at SS, TT, FF, top | reported | +142.8 / +232.5 / +283.6; +21.9 / +19.3 / +10.9 | +109.2 / +208.3 / +264.7; +25.8 / +16.8 / +12.1 | top sign-off |
-| setup / hold at SS, TT, FF, tile | reported | +31.5 / +165.8 / +205.3; +26.0 / +17.7 / +11.6 | +37.2 / +170.6 / +205.6; +20.9 / +14.7 / +8.7 | tile sign-off |
-| timing models' minimum period | at most 941 ps (`clk`), 1,882 ps (`axi_clk`) at every corner | tile 913.2 / 631.1 / 481.9; top `clk` 876.5 / 684.9 / 613.7; top `axi_clk` 1,756.6 / 1,241.1 / 981.1 ps (SS / TT / FF) | top `clk` 985.2 ps at SS, untraced | make check-handoff |
-| clock pin slew at registers | at most 54 ps (10% under sign-off's 60 ps at TT) | tile 49.2 / 32.4 / 24.0 ps, top 33.2 / 23.9 / 20.0 ps (SS / TT / FF) | tile 92.2 / 59.7 / 43.3, top 34.0 / 30.5 / 29.1 | sign-off's timing tables |
-| spare cells | about 2% of the top's cells, 1% of the tile's | top 714 in 34 sets (3.5%; 450 gates, 120 buffers, 60 flops in the strip), tile 99 in 9 sets (1.0%); tie cells 918 and 126 | none | make spares |
-| outline, cor_tile | 1.1's: 46.224 x 46.710 um | 46.224 x 46.710 um (84.3% of the core after routing, bound 85%) | the same (82.6%) | tile sign-off, make check-slvt |
+| power over the workload, top (TT) | at most 101.8 mW (goal) | **93.16 mW**, *estimate* (tiles 73.98, SRAMs 13.76, own cells 5.42) | 93.46 mW | top sign-off, goals |
+| power over the workload, tile (TT) | reported | 4.624 mW (0.910 clock, 0.011 spares) | the same | tile sign-off; make power-groups |
+| clock period, slow corner (SS 0.63 V 100 C) | 941 ps | top +125.1 ps setup; tile +31.5 ps setup | top +142.8, tile +31.5 | sign-off, slack |
+| hold at FF | at least +7.5 ps at both levels (goal) | top +9.6 ps, tile +11.6 ps | top +10.9, tile +11.6 | sign-off, slack and goals |
+| setup / hold at SS, TT, FF, top | reported | +125.1 / +229.4 / +276.4; +24.9 / +14.9 / +9.6 | +142.8 / +232.5 / +283.6; +21.9 / +19.3 / +10.9 | top sign-off |
+| setup / hold at SS, TT, FF, tile | reported | +31.5 / +165.8 / +205.3; +26.0 / +17.7 / +11.6 | the same | tile sign-off |
+| timing models' minimum period | at most 941 ps (`clk`), 1,882 ps (`axi_clk`) at every corner | tile 913.2 / 631.1 / 481.9; top `clk` 909.2 / 704.3 / 617.5; top `axi_clk` 1,713.1 / 1,223.8 / 959.3 ps (SS / TT / FF) | top `clk` 876.5 / 684.9 / 613.7 | make check-handoff |
+| clock pin slew at registers | at most 54 ps (10% under sign-off's 60 ps at TT) | tile 49.2 / 32.4 / 24.0 ps, top 31.3 / 25.9 / 24.5 ps (SS / TT / FF) | top 33.2 / 23.9 / 20.0 | sign-off's timing tables |
+| spare cells | about 2% of the top's cells, 1% of the tile's | top 714 in 34 sets, tile 99 in 9 sets; tie cells 918 and 126 | the same | make spares |
+| outline, cor_tile | 1.1's: 46.224 x 46.710 um | 46.224 x 46.710 um (84.3% of the core after routing, bound 85%) | the same | tile sign-off, make check-slvt |
 | outline, chabahar_cor | 1.1's: 223.560 x 279.450 um, notched | the same | the same | top sign-off, goals |
 | throughput, complex products a cycle | at least 512 | 512 | 512 | sign-off, goals |
-| SLVT share of all cells | at most 28% | 1.77% | 2.29% | make check-slvt |
-| paired pins across the channels | aligned | 264 of 264 aligned | 264 of 264 | make check-pairs |
-| insertion delay, core_clk / axi_clk | 595 / 714 ps | 447.0 / 451.6 ps at SS, 286.7 / 284.1 ps at FF | 451.2 / 455.8 at SS | make check-clock |
-| clock skew across the hierarchy | 100 ps | 53.9 ps at SS, 44.5 ps at FF on core_clk (the SRAM clock pins lead by design) | 73.8 / 40.6 | make check-clock |
-| flat timing across the hierarchy | no negative slack | worst setup +135.3 ps (SS, top to tile), worst hold +24.5 ps (FF, top to tile) | +111.6, +31.8 | make check-flat |
-| hand-off timing models | at most 5 ps optimistic (own check) | pessimistic at every corner: setup by 0.3 to 2.9 ps, hold by 3.4 to 14.6 ps | by 1.0 to 3.3, 3.4 to 21.8 | make check-handoff |
-| static IR drop, tile share | 0.5% | 0.256% VDD, 0.253% VSS | 0.236% / 0.236% | tile sign-off |
-| static IR drop, top share | 2.5% | 0.900% VDD, 1.228% VSS, fed at the 1.1 bumps, *estimate* | 1.197% / 1.441% | top sign-off |
-| cells and area, tile | reported | 9,728 cells synthesized, 1,642.6 um2 of cells (spares and ties 16.5) | 9,728, 1,609.7 um2 | tile sign-off |
-| cells and area, top's own | reported | 14,080 cells synthesized, 3,333.0 um2 of cells (spares and ties 122.4) | 14,080, 3,139.8 um2 | top sign-off |
-| wirelength | reported | top 171,155 um, tile 25,087 um | 164,778, 24,457 | sign-off |
-| scan chains | every chain shifts | 8 chains: 8,736 x 4, 1,415, 1,415, 1,415 and 139 flops, every bit matched; 68 spare flops at the top and 9 a tile off the chains | the same, no spares | make check-scan |
-| clock gates' pulses | each pulse due, none without cause | every pulse of the 64 sum gates a tile, the SRAM gate and the 216 counter and snapshot gates counted against those due (19 runs) | the same | make check-gates |
+| SLVT share of all cells | at most 28% | 1.68% | 1.77% | make check-slvt |
+| paired pins across the channels | aligned | 264 of 264 aligned | the same | make check-pairs |
+| insertion delay, core_clk / axi_clk | 595 / 714 ps | 449.7 / 463.9 ps at SS, 278.3 / 291.8 ps at FF | 447.0 / 451.6 at SS | make check-clock |
+| clock skew across the hierarchy | 100 ps | 87.1 ps at SS, 48.2 ps at FF on core_clk, set by an SRAM clock pin that leads by design; the top's registers span 42.9 ps at SS | 53.9 / 44.5 | make check-clock |
+| flat timing across the hierarchy | no negative slack | worst setup +134.9 ps (SS, top to tile), worst hold +29.9 ps (FF, top to tile) | +135.3, +24.5 | make check-flat |
+| hand-off timing models | at most 5 ps optimistic (own check) | pessimistic at every corner: setup by 0.1 to 2.9 ps, hold by 3.5 to 16.0 ps | by 0.3 to 2.9, 3.4 to 14.6 | make check-handoff |
+| static IR drop, tile share | 0.5% | 0.256% VDD, 0.253% VSS | the same | tile sign-off |
+| static IR drop, top share | 2.5% | 0.899% VDD, 1.237% VSS, fed at the 1.1 bumps, *estimate* | 0.900% / 1.228% | top sign-off |
+| cells and area, tile | reported | 9,728 cells synthesized, 1,642.6 um2 of cells | the same | tile sign-off |
+| cells and area, top's own | reported | 13,942 cells synthesized, 3,292.4 um2 of cells | 14,080, 3,333.0 um2 | top sign-off |
+| wirelength | reported | top 166,094 um, tile 25,087 um | 171,155, 25,087 | sign-off |
+| scan chains | every chain shifts | 8 chains: 8,736 x 4, 1,371, 1,371, 1,372 and 139 flops, every bit matched; spare flops off the chains | 8,736 x 4, 1,415 x 3, 139 | make check-scan |
+| clock gates' pulses | each pulse due, none without cause | every pulse of the 64 sum gates a tile, the SRAM gate and the 200 counter and snapshot gates counted against those due; COUNT words whole at every edge (19 runs) | the same with 216 gates | make check-gates |
 | control outputs after reset | never unknown | 9 of 9 known | 9 of 9 | make check-xprop |
 | coverage, lines and branches | 90% | top 99.5% and 98.9%; tile 100% and 100% | the same | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 in make signoff (27 of 30 at a release, main bench only); tile 30 of 30 and 20 of 20 | top 27/30, 20/20; tile 30/30, 20/20 | sign-off |
-| sign-off, cor_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | SIGNOFF PASS, 27; release 28 | tile sign-off |
-| sign-off, chabahar_cor | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 | SIGNOFF PASS, 29; release 30 | top sign-off |
+| mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 20 of 20 in make signoff (28 of 30 by the main bench alone); tile 30 of 30 and 20 of 20 | top 30/30 (27/30 main bench) | sign-off |
+| sign-off, cor_tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 | the same | tile sign-off |
+| sign-off, chabahar_cor | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run: see Status | SIGNOFF PASS, 29; release 30 | top sign-off |
 
 ## Status
 
-Closed, at commit ec07e74:
+Closed, at commit 61351e7:
 
-- Release 1.4 is signed off from one clean `make signoff
+- Release 1.5 is signed off from one clean `make signoff
   SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `cor_tile` and
-  `chabahar_cor`, the top's power goal (93.46 mW, at most 101.8) and
-  both levels' hold goal (+11.6 and +10.9 ps, at least +7.5) met, and
-  every own check passing. The release runs are recorded above.
-- Spare cells at both levels, listed by `make spares`, off the scan chains
-  (`make check-scan`, the floorplan check) and kept by every sign-off check.
-- Every timing model states a minimum period at or below the period
-  signed off, checked by `make check-handoff` at each corner.
-- Every register clock pin is at most 49.2 ps at every corner (54 ps
-  target), 32.4 ps at TT where sign-off judges it.
-- The top's mutants 30 of 30 in make signoff, with the level count bench.
-- The fresh review R6-1 to R6-13 has its cases and resolutions in
-  doc/design_review.rst.
-- CI (`make ci`) passes from a clean clone with an empty HOME: 17 of 17
-  steps at ae4f583 in 18 minutes on an otherwise idle machine, and at
-  935bb45 in 22 minutes while two sign-off runs held the machine. CI
-  leaves out the level count bench (about 10 minutes more); make signoff
-  runs it.
+  `chabahar_cor`, the top's power goal (93.16 mW, at most 101.8) and
+  both levels' hold goal (+11.6 and +9.6 ps, at least +7.5) met, and
+  every own check passing. The tile's release run passes (28 checks).
+- COUNT changes at one core edge (b + 3), and an integration that an AXI
+  reset reaches is never delivered; each has a bench test that fails on
+  1.4's RTL (runs record "Release 1.5: COUNT at one edge and the AXI
+  reset").
+- The specification states the AXI port's read and write order and the
+  edges of the boundary, RELEASE, THRESH, BUSY, ABANDONED and COUNT.
 
 Open:
 
+- The top's release run: its first try, beside the tile's release run
+  and before runs/signoff.csv held the recorded figures, failed `levels`
+  and `record`. It was started again alone on the same build; its
+  verdict is not yet recorded here.
+- core_clk skew at SS rose from 53.9 to 87.1 ps (limit 100), set by one
+  SRAM clock pin's lead; the top's registers span 42.9 ps.
 - The SRAM has a typical view only: the top's power, its drop and its
   timing through the macros are estimates. Each SRAM counts with the
   specification's 3 mW whatever its activity.
@@ -163,16 +200,17 @@ Open:
   (review R6-1); a metal-only change of ECO 1's size from the spares was
   not tried, and a change on the read mux to `s_axi_rdata` must keep its
   logic beside it (R6-3). A spare flop taken into use is not scanned.
-- The SRAMs' clock pins read 59.2 ps at SS (41.6 at TT); they are macro
+- The SRAMs' clock pins read 59.3 ps at SS (41.5 at TT); they are macro
   pins, and the 54 ps target is met at every register.
 - The models' minimum periods count each clock's own paths; the paths
   from `core_clk` to `axi_clk` are in neither (review R6-7) and are timed
   by sign-off with the rest.
 - At a release only the main bench counts, so the top's release figure
-  for mutants stays 27 of 30 (bar 26); the three level counter mutants
-  are caught by the level count bench in make signoff.
+  for mutants is 28 of 30 (bar 26); the two survivors in the level
+  counters' top segment are caught by the level count bench in make
+  signoff.
 - Left for a later release: the unbalanced chains (8,736 a tile column
-  against 1,415 at the top), since balancing them moves tile pins.
+  against 1,371 at the top), since balancing them moves tile pins.
 - Sign-off's drc checks 129 of the top's 644 windows; the others were
   not checked by it. The router's own final check leaves out 272 markers
   where the notch-edge pins meet the notch; sign-off's routing check
@@ -196,7 +234,7 @@ versions and which of them runs each step are in tools/README.rst.
 | doc/interface.rst | the specification: ports, registers (with DROPPED and OVERRUN_IRQ_EN), sample indices, windows, integrations, strobes, resets, the tile interface, the clock gates' test enable |
 | doc/plan.rst | the implementation plan: structure, sizes, floorplan, clocking, budgets, scan plan, spare cells, ECO 1's method and targets, the clock gates and the power recovery of release 1.3 |
 | doc/design_review.rst | the review findings DR-1 to DR-9, later findings, the second review's cases R2-1 to R2-5, the findings on the closure and hand-off H-1 to H-6, the review of the 1.1 outline R3-1 to R3-9 with H-7 and H-8, the review of ECO 1 R4-1 to R4-12, the review of the power plan R5-1 to R5-10, the review of the spare cells, clock slew and models R6-1 to R6-13, and the runs that cover them |
-| doc/integration.rst | the integration notes for the chip: release 1.4's spares, models and clock slew, release 1.3's power and gated clocks, placement, pins, clocking, resets, power, scan and the hand-off views |
+| doc/integration.rst | the integration notes for the chip: release 1.5's changes, release 1.4's spares, models and clock slew, release 1.3's power and gated clocks, placement, pins, clocking, resets, power, scan and the hand-off views |
 | runs/ | the run table (runs/index.rst) and a record of each run that decided something |
 | tools/README.rst | the team tools, their versions and which tool runs each step |
 
